@@ -8,8 +8,18 @@ import sed_model as m
 KINDS = ("random", "high", "low", "runs", "sparse", "small")
 
 
+def combine_raw(forward, backward, llr):
+    # deliberately wrong: adds raw 10-bit residues, as the plan forbids
+    ones = [m.signed(forward[r] + llr + backward[m.FULL], m.SUM_BITS) for r in range(m.STATES)]
+    zeros = [m.signed(forward[r] + backward[r - 1], m.SUM_BITS) for r in range(1, m.STATES)]
+    return max(-m.LLR_MAX, min(m.LLR_MAX, max(ones) - max(zeros) - llr))
+
+
 def main():
-    blocks = int(sys.argv[1]) if len(sys.argv) > 1 else 200
+    args = [a for a in sys.argv[1:] if not a.startswith("--")]
+    if "--raw-sums" in sys.argv:
+        m.combine = combine_raw
+    blocks = int(args[0]) if args else 200
     rng = random.Random(511)
     stats = {}
     failures = 0
