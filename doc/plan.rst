@@ -1,6 +1,15 @@
 Plan of the sed block
 =====================
 
+The block ``sed`` is the soft decoder of the read channel's rate-511/512
+enumerative run-length code. It takes blocks of 512 six-bit LLRs from the
+detector, runs a max-log forward-backward pass over the code's twelve-state
+counting trellis, and returns six-bit extrinsic values to the LDPC decoder.
+Eight lanes each decode one block at one trellis position per cycle at
+900 MHz. The block is built flat in ASAP7 as one level, with nine 256x256
+SRAMs and about 50,000 cells. What is seen at its ports and registers is
+specified in the document "Interface of the sed block".
+
 Trellis and arithmetic
 ----------------------
 
@@ -112,8 +121,12 @@ The forward engine's state registers drive only the loop and a copy register,
 which drives the SRAM write data. The state 11 update compares the twelve
 metrics with two comparator depths: all pairs within three groups of four,
 then all pairs among the three winners, each followed by a one-hot select
-(21 comparators). No register is added inside the loop, and gating or
-isolation for power acts on the loop's registers through their clock gate.
+(21 comparators). No register is added inside the loop, because a register
+there changes the function. The one cut that such a loop allows takes logic
+out of it, as moving the LLR's share onto the zero-run transitions does here
+("Capstone: a pipelined CRC engine with a levels budget", section "The one cut
+the loop allows"). Gating or isolation for power acts on the loop's registers
+through their clock gate.
 The combiner is a feed-forward pipeline that is not frozen by a stall, and
 takes a gather credit for a beat when the beat's first position enters it.
 
@@ -128,7 +141,7 @@ Units and links
      - contents
    * - APB bridge
      - ``apb_bridge``
-     - APB3 slave on ``apb_clk``; four-phase request and acknowledge to the core domain
+     - APB3 slave on ``apb_clk``, with a four-phase request and acknowledge to the core domain
    * - registers
      - ``sed_regs``
      - control, status and counters on ``core_clk``
@@ -154,7 +167,7 @@ The lane keeps them in a 16-entry buffer and returns a one-cycle ``credit``
 for each entry that it frees, so the stager sends only against credits. The
 lane returns a one-cycle ``started`` when the forward pass of the assigned
 block starts. The stager assigns a block only to a lane that has no block
-assigned and not yet started; that is the rule "can start it at its next
+assigned and not yet started. This is the rule "can start it at its next
 period boundary", because a forward pass always ends at a boundary.
 
 Lane to gather. The lane sends its extrinsic values in the order positions
@@ -170,15 +183,640 @@ its combiner is empty, all its credits have returned and both links are
 empty. Its root clock gate is open while it is busy, while anything arrives
 on its links, and during reset.
 
-Clock gates. Each gate is a ``clock_gate`` wrapper around the kit's
-integrated clock gate, with its test enable on ``scan_en``. The synchronized
-reset is ORed into every gate's enable, because synchronous resets need clock
-edges; the minimum reset length counts the gate's latch cycle.
+Clocks, resets and modes
+------------------------
 
-Resets. ``core_rst_n`` and ``apb_rst_n`` are each synchronized by two
-flip-flops of their own domain, for assertion and release alike, and the
-bridge follows ``core_rst_n`` through two ``apb_clk`` flip-flops of its own.
-In test mode the pins drive the resets directly. Every register resets
-synchronously where it needs a reset at all; data registers behind a valid
-have none. ``llr_ready``, ``ext_valid`` and ``apb_ready`` are each ANDed with
-their domain's inactive reset.
+The block has two clocks, which enter on the north edge. ``apb_clk`` is
+asynchronous to ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - registers
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - stager, lanes, gather, registers, core side of the bridge
+   * - ``apb_clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - APB side of the bridge
+
+Uncertainty is 35 ps for setup and 10 ps for hold on both clocks in both
+modes. Cells and nets are derated by 5% early and late for on-chip variation.
+The SRAMs are derated by 10%, because their view is typical only (section
+"Memories").
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply and temperature
+     - checked there
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold
+   * - FF
+     - 0.77 V, 0 C
+     - setup and hold
+   * - TT
+     - 0.70 V, 25 C
+     - power and static IR drop
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds
+both at 1 and runs both clocks at 10 ns. Sign-off times each mode at SS and
+FF. The flow's own constraints leave both pins free (section "Scan").
+
+Every signal that passes between the two clocks either goes through a
+two-flip-flop synchronizer (``sync_2ff``) or is held stable by the bridge's
+four-phase handshake while the other side samples it. These paths are not
+cut. Each is bounded by a maximum delay of one ``core_clk`` period, with hold
+unchecked, because the data of the handshake must settle before its
+synchronized request, two destination edges later, is acted on.
+
+Resets. Each reset pin is synchronized by two flip-flops of its own domain
+(``reset_sync``), for assertion and release alike, so each reset acts at
+clock edges only. The bridge follows ``core_rst_n`` through two ``apb_clk``
+flip-flops of its own, so that it sees the core's reset at its own edges and
+no reset reaches running logic between them. In test mode (``test_mode``
+high) the pins drive the resets directly, and in shift both pins are held
+inactive. No flip-flop has an asynchronous reset, so every flip-flop can be a
+scan flop.
+
+Every register resets synchronously where it needs a reset at all. Data
+registers behind a valid have none. The register that holds read data on the
+core side of the bridge has none either, so that a read that is finishing
+when the core reset takes effect is handed over stable. The synchronized
+reset is ORed into every clock gate's enable, because a synchronous reset
+needs clock edges. A register behind a closed gate would otherwise keep a
+random value through reset (design review, R5). What each reset does, as seen
+at the ports and registers, is given in the interface document (section
+"Resets").
+
+Minimum lengths. A reset must stay asserted until its synchronizers have
+passed it, every clock gate has opened, every register has reset and the
+handshake between the domains has come to rest. Edges are counted from the
+fall of the pin, so the first can come up to one period after it, and each
+synchronizer is allowed one extra edge for a metastable first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset, where
+     - what must settle
+     - needed
+     - specified
+   * - ``core_rst_n``, core domain
+     - The synchronizer takes 3 edges. The clock gates latch the forced
+       enable in the low phase that follows, and every register resets at
+       the next edge.
+     - 4 ``core_clk`` edges, 4.4 ns
+     - 36 ``core_clk`` cycles, 40 ns
+   * - ``core_rst_n``, bridge
+     - The bridge's synchronizer takes 3 edges. At the next edge a waiting
+       transfer ends and the request to the core falls. The core's request
+       synchronizer takes the low request within 3 ``core_clk`` edges, inside
+       the next ``apb_clk`` period. The core's acknowledge, reset low by the
+       fourth ``core_clk`` edge, crosses back through the bridge's
+       synchronizer within the same time.
+     - 5 ``apb_clk`` edges, 25 ns
+     - 8 ``apb_clk`` cycles, 40 ns
+   * - ``apb_rst_n``
+     - The synchronizer takes 3 edges, and the bridge's registers reset at
+       the next. A transfer that the core side is serving ends there on its
+       own, and the bridge raises no new request until the acknowledge has
+       fallen, so no handshake cycles are needed.
+     - 4 ``apb_clk`` edges, 20 ns
+     - 8 ``apb_clk`` cycles, 40 ns
+
+Both pins are therefore specified at 40 ns, which leaves at least three
+``apb_clk`` edges beyond the longest need. Each reset ends at the second edge
+of its clock after its pin rises.
+
+Port qualification. ``llr_ready``, ``ext_valid`` and ``apb_ready`` are each
+ANDed with their domain's inactive synchronized reset, so no port takes a
+transfer while the logic behind it is in reset (design review, R6). Because
+assertion is synchronized too, these outputs fall just after a clock edge and
+never within a cycle, so the detector and the LDPC decoder, which are not in
+reset, see a clean handshake. The AND gate lies between the last register and
+the pin and counts against the port's output budget (section "Budgets"). The
+interface document (section "Resets") states which beats belong to the block
+that a core reset drops.
+
+Memories
+--------
+
+Nine single-ported 256x256 SRAMs (``fakeram7_256x256``) hold the input blocks
+and the forward metrics. Each stands behind the ``sram_256x256`` wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - organisation
+     - pins in use
+   * - ``u_stager.u_sram``
+     - A word holds 40 LLRs (240 bits), which are five input beats. A block
+       fills 12 words and four beats of a thirteenth. Each lane owns two block
+       slots of 13 words, so 208 of the 256 words are used at 8 lanes and 234
+       at 9.
+     - 491 (240 read data, 240 write data, 8 address, chip enable, write
+       enable, clock)
+   * - ``u_lane[i].u_metric.u_sram``
+     - A word holds two positions, each as 120 bits of forward metrics and
+       the 6-bit LLR, so 252 bits are used. The 256 words hold one block.
+     - 515 (252 read data, 252 write data, 8 address, chip enable, write
+       enable, clock)
+
+Macro. The macro is 33.25 um wide and 84 um tall (2,793 um2), and blocks M1
+to M4 over all of its area. Every signal pin lies on one vertical edge on M4
+(the left edge when the macro is not mirrored), with the clock pin at the top
+of that edge, 83.7 um up. Its supplies run as horizontal M4 stripes across
+its width. Unused data pins are tied or left open in the wrapper.
+
+Timing view. The macro has a typical view only, with 218 ps from clock to
+read data and 50 ps of setup and hold on every input. Sign-off derates it by
+10%, to 240 ps and 55 ps, at every corner. Every figure that rests on this
+view is an estimate.
+
+Stager port load. The stager's port writes a word at most once in five
+cycles, when input beats arrive in every cycle, which is 20% of cycles. A lane
+uses at most one LLR a cycle, so it reads a word at most once in forty
+cycles, which is 20% of cycles for eight lanes and 22.5% for nine. The port is
+therefore busy in at most 40% of cycles at 8 lanes and 42.5% at 9, under 45%.
+A read request waits at most for one write and the reads of the seven other
+lanes, eight cycles, and its data is captured two cycles later. Each lane's
+buffer in the stager must therefore ask for its next word while it still
+holds at least ten cycles of LLRs, so that this wait never stalls a lane.
+
+Metric store port. The metric store's SRAM reads on every even step and
+writes on every odd step while both passes run (section "Lane pipeline").
+
+Read data after an idle edge. The macro drives unknown read data after every
+edge at which its chip enable is low. A capture register that is gated by a
+stall in the cycle after a read would load unknown data at its next edge and
+lose two positions' metrics and LLRs (design review, R8). The register that
+captures a read therefore loads on the edge after every read, through a clock
+gate that opens on the read alone and not on the stall. This holds at the
+metric stores and at the stager.
+
+Scan shift. The wrapper holds the chip enable low while ``scan_en`` is high,
+so shifting never writes a macro.
+
+Dataflow, ordering and links
+----------------------------
+
+An input beat enters through the register slice at the west pins, is checked
+for framing and is assembled into stager words. Once a valid block is
+complete in its slot, the stager assigns it to a lane and sends its LLRs over
+that lane's link. The lane's extrinsic values travel over its link to the
+gather, which assembles beats and sends them through the register slice at
+the east pins.
+
+Dispatch. Each block goes to the lowest-numbered lane that can start it at
+its next period boundary (section "Units and links" gives the rule in terms
+of the link). At partial load the work then gathers on the fewest lanes, and
+the others stay idle behind closed root gates. One pass needs 3.56 positions
+a cycle and a lane gives 512/520 = 0.985, so about four lanes carry the load
+and four stay gated. If blocks were dealt to lanes in turn, every lane would
+be busy about 91% of the time at one pass and its root gate would save little
+(design review, R13). At full load both rules give the same order. A complete
+block that no lane can take waits in its slot, and when no slot is free
+``llr_ready`` falls at the next block boundary.
+
+Output order. Within a block the beats leave from index 63 down to 0. Beats of
+different blocks interleave in an order left to the gather's round-robin
+arbiter, and the tag tells them apart. The interface leaves this order free,
+so no lane ever waits for another.
+
+Register slices. Both stream ports have a register slice at the pins, so no
+combinational path runs from one port to another or from ``ext_ready`` into
+the arbiter. Each port budget then covers one register and the wire to its
+pin (section "Budgets").
+
+Links. The links from the stager to the lanes and from the lanes to the
+gather are registered at both ends and use credits, so a stall needs no
+combinational path across the block. A credit from a lane's 16-entry LLR
+buffer returns to the stager in about four cycles, two registers out and two
+back, so the buffer covers the round trip several times over. Toward the
+gather a lane holds three credits. A credit comes back at most about 20
+cycles after the first value of its beat was sent (8 cycles to assemble the
+beat, at most 7 behind the other lanes at the arbiter, about 4 to return),
+while three credits last 24 cycles, so arbitration alone never stalls a lane
+(design review, R4). The output port moves one beat of eight positions a
+cycle, so with 9 lanes it caps throughput at 8 positions a cycle.
+
+Floorplan
+---------
+
+The sizes in this section are estimates derived from the figures given here.
+The flow's scripts compute the real ones from the netlist, and the run
+records keep them.
+
+Utilization is standard-cell and macro area over core area, as the floorplan
+initialisation and sign-off count it, with cell area counted after the scan
+flops are swapped in (design review, R9). The width follows from the macro
+row and the height from 52% utilization.
+
+Macro row. The nine macros stand unrotated in one row along the south edge,
+in data-flow order from west to east: the stager, then lanes 0 to 7. They are
+mirrored in pairs so that their pin edges face each other across a routing
+channel of about 10 um: the stager and lane 0, lanes 1 and 2, lanes 3 and 4,
+lanes 5 and 6, and lane 7 alone, facing the east edge. Between pairs the
+macros abut back to back, where no pins need room. A halo of about 2 um keeps
+cells off the other sides of each macro. The channels carry no standard-cell
+rows, because rows under 14 um beside a macro get no well taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - estimate
+   * - macro row
+     - 9 x 33.25 um
+     - 299.3 um
+   * - channels
+     - 5 x 10 um
+     - 50 um
+   * - core width
+     - row and channels, with the macros' backs abutting
+     - 349.3 um, about 350 um
+   * - macro area
+     - 9 x 2,793 um2
+     - 25,137 um2
+   * - cell area after scan
+     - 16,000 scan flops of 0.36 um2 and 34,000 other cells of about
+       0.09 um2, with hold and clock buffers
+     - about 9,000 um2
+   * - core height
+     - (25,137 + 9,000) um2 / (0.52 x 350 um)
+     - about 188 um
+   * - aspect ratio
+     - 350 / 188
+     - 1.9:1
+   * - band of rows
+     - 188 um less the 84 um macros and the halo of about 2 um above them
+     - about 100 um
+   * - cell density in the band
+     - 9,000 um2 / (350 x 100 um2)
+     - about 26%
+
+With nine lanes the row holds ten macros (332.5 um) and five channels, and
+the cells grow by a lane's share to about 10,000 um2. The core is then about
+383 by 190 um (2.0:1), and the IR budget counts ten SRAMs.
+
+Band. Every standard cell sits in the band, since the channels have no
+rows. The low density leaves room for the nets that escape from the channels
+and for the hold and clock buffers. The stager's logic sits
+in the west, above its macro and next to the LLR pins. Each lane's engines and
+combiner sit directly above the channel that its macro faces, so each pair of
+lanes shares the band above its channel. The gather sits in the east next to
+the extrinsic pins, and the registers and the bridge sit in the north centre
+next to the APB pins. A spine along the north side of the band carries the
+links. A stager link has 18 wires and a gather link 17, so at most 144 link
+wires cross any north-south cut of the spine, about 4 um of M4 and M6 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north, centre
+     - ``core_clk``, ``core_rst_n`` and the APB ports
+     - 85
+   * - west, along the band
+     - ``llr_`` ports, ``scan_en``, ``test_mode``, ``scan_in``
+     - 77
+   * - east, along the band
+     - ``ext_`` ports, ``scan_out``
+     - 81
+   * - south
+     - none
+     - 0
+
+Routing layers. Signals use M1 to M7. The top level takes one M7 track in
+three over the whole block for the read path's buses, so the block routes on
+the other two. M8 and M9 carry power only.
+
+Pin escape. Every macro pin faces its channel on M4. A channel between two
+lane macros carries 1,030 nets (two of 515), the stager's channel 1,006 and
+lane 7's channel 515. A 10 um channel has the following vertical tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - tracks in 10 um
+   * - M3
+     - 36 nm
+     - 277
+   * - M5
+     - 48 nm
+     - 208
+   * - M7, the block's two tracks in three
+     - 64 nm
+     - 104
+   * - total
+     -
+     - 589
+
+About 440 nets of a shared channel must therefore climb over the macros
+(design review, R10). They rise to M6 in the channel, cross sideways over the
+macro on M6, and run north to the band on M5 or on the block's M7 tracks.
+Over each macro there are about 690 M5 tracks and 346 of the block's M7
+tracks, less the sparse power straps, so the two macros beside a channel
+offer about 2,000 tracks to its 440 nets. The power grid keeps M5 and M6
+sparse over the macros for this reason, and the first global route is judged
+by the capacity over the macros.
+
+Power grid. The grid uses the layers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - form
+     - where
+   * - M1, M2
+     - rails along every row
+     - band
+   * - M5, M6
+     - straps
+     - band
+   * - M5
+     - sparse straps, down to the macros' M4 stripes
+     - over the macros
+   * - M7
+     - via stacks only, on the block's own tracks
+     - whole block
+   * - M8, M9
+     - straps, with the M9 straps as the block's supply pins
+     - whole block
+
+IR drop. Static IR drop is limited to 3% per rail at TT, which is 21 mV on
+VDD and 21 mV on VSS, with each SRAM taken at 6 mW. The nine SRAMs then draw
+54 mW, or 77 mA at 0.7 V, so each draws 8.6 mA through its M4 stripes. The
+standard cells add the power of the workload on the final netlist. In a
+hierarchy the drops of the levels add, so the limit is shared out between
+them. When the block is placed in the chip, the drop of the top level's grid
+down to the block's M9 pins comes on top of the block's own, and the chip's
+budget must leave the block its 3%.
+
+Clock tree and power
+--------------------
+
+Tree. ``core_clk`` enters at the north centre, and its trunk runs east and
+west along the band. Each lane's subtree starts at the lane's root gate above
+its channel. The ``apb_clk`` tree is small and stays in the north centre with
+the bridge. The register slices of each stream port hang from one branch
+near their edge, so that their clock arrivals stay close to the mean, which
+the port budgets count from.
+
+SRAM clocks. Each SRAM's clock pin lies at the top of its pin edge, next to
+the band. It is taken from the tree ahead of the flip-flops that drive the
+macro's inputs, by at least 45 ps at FF (design review, R12). The macro's
+hold of 50 ps, derated by 10%, and the hold uncertainty of 10 ps ask for
+65 ps. The driving flip-flop's clock to output at FF is about 30 ps, so the
+macro's clock must lead by at least 35 ps, and 45 ps leaves about 10 ps for
+on-chip variation and the spread of arrivals. The same buffers give about 80
+to 110 ps at SS, because buffers slow down there and wires do not. The lead
+is built in the tree, with no delay cells on the macros' inputs. The read
+path gains it, and the write path pays it from ample slack (section
+"Budgets").
+
+Clock gates. Each gate is a ``clock_gate`` wrapper around the kit's
+integrated clock gate, with its test enable on ``scan_en``. Each lane has a
+gate at the root of its subtree, which is open while the lane is busy
+(section "Units and links"). Its register groups have their own gates below
+the root, each opened by its group's enable, and no lane register hangs from
+the root gate alone. The plan aims at 92% of flip-flops behind a gate,
+against the specification's limit of at least 85%, so that the limit does not
+rest on dispatch alone. The forward loop's registers are gated through their
+clock gate only, never by logic in the compare tree.
+
+Threshold voltage. LVT is the main flavour. The forward engines, about 16% of
+the cells, may use SLVT where their loop needs it. SLVT stays under the
+specification's limit of 32% of cells.
+
+Power. Power is standard-cell power at TT, from testbench activity on the
+final netlist, for three loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - testbench run
+     - positions a cycle
+     - limit, as a share of two passes
+   * - two passes at 3.2 Gb/s
+     - ``+test=workload``
+     - 7.11
+     - reference
+   * - one pass
+     - ``+test=onepass``
+     - 3.56
+     - at most 60%
+   * - idle, clocks running
+     - ``+test=idle``
+     - 0
+     - at most 15%
+
+Two passes of a 3.2 Gb/s stream are 6.4 G positions a second, or 7.11 in a
+cycle of 1.111 ns. At one pass the lanes do half the work, and with dispatch
+to the lowest-numbered lane about half of them stop. If one pass costs the
+idle floor and half of the rest, it comes to 57.5% of two passes with idle at
+its full 15%, and to less with a lower floor. The margin is small, so clock
+power that runs on a root gate alone must stay near zero, which is why no
+lane register hangs from one.
+
+Scan
+----
+
+Every flip-flop is a scan flop on one of 16 chains. Chains 0 to 14 hold the
+core domain's flip-flops, balanced within 10% (about 1,060 each at 16,000
+flip-flops), and chain 15 holds the APB domain's. ``scan_in`` enters on the
+west edge and ``scan_out`` leaves on the east edge. ASAP7's scan flop has only
+an inverted output, so a chain inverts at every stage, and the scan insertion
+step lists each chain's length and inversion count. The flow swaps the
+flip-flops for scan flops after the floorplan and stitches the chains by
+placement after the first global placement.
+
+In shift both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high,
+every clock gate passes the clock through its test enable, both reset pins
+are held inactive and no SRAM is enabled. A chain of about 1,070 flip-flops
+loads in about 10.7 us. ``scan_en`` reaches every flip-flop and clock gate and
+is buffered as a tree.
+
+The flow's constraints leave ``scan_en`` and ``test_mode`` free. A clock gate
+whose test enable is held at 1 passes no edge in the timer, so with the pins
+held the flow would neither time nor repair hold in shift. Sign-off's modes
+hold them by case analysis (design review, R7). A chain stays inside one
+gated subtree where the balance allows, because a hop between subtrees has
+little hold margin at FF.
+
+Budgets
+-------
+
+Every figure below is a derived estimate. Synthesis and placement replace
+them with measured figures, which the run records keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - estimate
+   * - throughput
+     - 8 lanes x 512 positions / 520 cycles
+     - 7.88 positions a cycle, against 7.11 needed for two passes and the
+       goal of at least 7.8
+   * - forward loop at SS
+     - 1,111 ps less 35 ps uncertainty, about 75 ps clock to output, about
+       25 ps setup and about 50 ps for 5% on-chip variation
+     - about 910 to 940 ps for logic and wire, against about 600 to 700 ps
+       for two comparator depths with one-hot selects
+   * - SRAM read at SS
+     - 1,111 ps and the macro's clock lead of about 80 ps, less 240 ps
+       derated clock to output, about 25 ps setup, 35 ps uncertainty and
+       about 50 ps for on-chip variation
+     - about 840 ps for the wire from the pin edge into the band
+   * - SRAM write at SS
+     - 1,111 ps less a clock lead of up to 110 ps, about 90 ps clock to
+       output into a long wire, 55 ps derated setup, 35 ps uncertainty and
+       about 50 ps for on-chip variation
+     - about 770 ps for the wire down to the pin edge
+   * - LLR input
+     - 1.111 - 0.445 ns
+     - 0.666 ns from the pin to the first register, and from the last
+       register to ``llr_ready``
+   * - extrinsic output
+     - 1.111 - 0.555 ns
+     - 0.556 ns from the last register to the pin, and from ``ext_ready`` to
+       the first register
+   * - APB
+     - 5.0 - 2.0 ns
+     - 3.0 ns on each side
+   * - every port in shift
+     - 20% of 10 ns
+     - 2.0 ns of external delay each way
+   * - lane latency
+     - 64 cycles to take a block in, 520 for the forward pass and 520 for
+       the backward pass, and a few cycles for slices, links, combiner and
+       gather
+     - about 1,110 cycles from the first input beat to the last output beat,
+       against the 1,200 that the interface promises
+   * - cells
+     - about 50,000 synthesized, of which about 16,000 flip-flops, with about
+       4,400 hold buffers for scan and 1,000 clock buffers
+     - 55,000 to 57,000 placed (design review, R14)
+
+The first synthesis counts the cells and sets ``LANES`` to come nearest the
+planned size. The cell, area and outline figures in this plan are then
+corrected.
+
+Verification
+------------
+
+The reference model (``model/sed_model.py``) defines the decoding rule bit
+for bit. Its check holds it to a max-log decoder in unbounded integers, with
+minus infinity for unreachable states, on blocks of six kinds: random values,
+all +31, all -31, long runs of both extremes so that the metrics wrap many
+times, mostly -31 with random values between, and small values. It also
+checks the spread bounds of section "Trellis and arithmetic" at every
+position. ``make model`` runs it.
+
+The self-checking testbench drives the ports and checks every output value
+against the decoding rule, and every register and response against the
+interface document. It has exactly these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks
+   * - ``+test=sustained``
+     - input offered in every cycle and ``ext_ready`` high, for at least 32
+       blocks after the first eight have left
+     - prints ``FIGURE positions_per_cycle``, which must be at least 7.8
+   * - ``+test=workload``
+     - two passes at 3.2 Gb/s (7.11 positions a cycle)
+     - every value, and the activity for the two-pass power figure
+   * - ``+test=onepass``
+     - one pass (about 3.6 positions a cycle)
+     - every value, and the activity for the one-pass power figure
+   * - ``+test=idle``
+     - two blocks, then 4,000 cycles with no input and both clocks running,
+       then one more block
+     - ``STATUS`` shows the block idle, the activity of the idle window gives
+       the idle power figure, and the last block decodes
+   * - ``+test=directed``
+     - the directed blocks that the model writes to ``tests/cases`` (all +31,
+       all -31, long runs of both, zero runs of eleven and twelve, the code
+       -32, forward metrics across +512 and -512), each alone after idle,
+       then back to back, then with the output stalling
+     - every value, and the last beat within 1,200 cycles
+   * - ``+test=stalls +seed=1``
+     - random ``ext_ready``, so that stalls fall in every phase of the
+       metric store's read and write pair
+     - every value
+   * - ``+test=framing``
+     - blocks with ``llr_last`` early, late and missing, between valid blocks
+     - ``FRAME_ERRORS`` and ``BLOCKS_IN``, and only valid blocks decoded
+   * - ``+test=drain``
+     - short bursts with idle gaps longer than a lane's gate takes to close,
+       and a stream that ends
+     - every block leaves within the stated latency, and throughput recovers
+       after each gap
+   * - ``+test=apb``
+     - every register, unused addresses, writes to read-only registers,
+       ``CLEAR`` while counting, ``ENABLE`` within a block
+     - values and responses
+   * - ``+test=resets +seed=2``
+     - each reset alone and both together, at the minimum length, in
+       mid-traffic and in each cycle of an APB transfer's crossing, with an
+       access in the first cycle after each reset ends
+     - no transfer after a reset takes effect, the first block after a core
+       reset decoded, responses as specified
+   * - ``+test=random +seed=3``
+     - random blocks, gaps in ``llr_valid``, ``ext_ready`` and APB traffic
+     - every value and every counter
+
+The sign-off command runs these on the RTL and on the netlists, the latter
+also from three random start states and from all ones. It also judges
+coverage and mutants, equivalence, clock-domain crossings, timing in both
+modes at SS and FF, the layout, the power grid and IR drop, DRC and LVS.
+
+The project's own scripts cover the rest: a scan shift simulation through
+every chain, a short four-state simulation in which no control output is
+unknown after reset, and the targets that the sign-off command does not
+measure (the SLVT share, the share of flip-flops behind a gate, the two power
+ratios, and the utilization with the floorplan's other settings). Each of
+these is shown to fail once on a bad input, and a check that cannot run
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - reference model and its check
+     - exists
+   * - ``make model``
+     - planned
+   * - testbench and its eleven runs
+     - written, not yet run on the complete RTL
+   * - sign-off configuration for coverage, mutants and the other checks
+     - planned
+   * - scan shift simulation
+     - planned
+   * - four-state reset check
+     - planned
+   * - SLVT share, gated share, power ratios and utilization checks
+     - planned

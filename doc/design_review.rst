@@ -1,0 +1,187 @@
+Design review of the sed block
+==============================
+
+The plan was reviewed against the requirements before design work began,
+for faults in ordinary operation, at limits, on errors and mode changes, and
+against its budgets. Each finding was shown by a failing case. Rows R1 to R15
+come from the review of the architecture, and rows S1 and S2 from a second
+review of the plan. The plan ("Plan of the sed block") carries every fix. The
+last column names the run, check or script that covers each finding, and a
+test marked as planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - The combiner added raw 10-bit metric residues. At position 511, with
+       equal backward metrics and an LLR of 0, a state 11 metric stored as
+       1,000 against a state 0 metric stored as 6 (truly 1,030) gave a
+       difference of -994, so the output was 0 instead of +30. About 2.6% of
+       random outputs were wrong. With the LLR's share moved off the compare
+       tree, the model and the RTL would also wrap in different places.
+     - high
+     - Each forward and backward vector is rebased on its own state 11
+       before the 11-bit sums are formed, in the model and in the RTL.
+     - ``make model`` (target planned, check exists), ``+test=directed``,
+       ``+test=random +seed=3``
+   * - R2
+     - With both passes in lockstep, a single block after idle went to lane
+       0 and its backward pass waited for a next block that never came, so it
+       never left. At one pass each lane waited about 1,138 cycles for its
+       next block and its clock gate never closed.
+     - high
+     - The backward pass starts at the first period boundary after its
+       forward pass ends, whether or not another block follows.
+     - ``+test=directed``, ``+test=drain``, ``+test=onepass``
+   * - R3
+     - A lane sent its last beat at T, its root gate closed at T+2, and the
+       credit came back at T+3 or T+4 and was lost. Each idle spell lost
+       credits until lane 0 could never send and ``llr_ready`` stayed low.
+     - medium
+     - A lane counts as busy until its credits have returned and both links
+       are empty.
+     - ``+test=drain``
+   * - R4
+     - 8 x 512 / 520 gives 7.877 positions a cycle with the output port
+       98.5% loaded, so any arbitration stall of a lane cuts into the margin.
+     - low
+     - At most 8 cycles of turnaround, and two gather slots per lane so that
+       arbitration alone never stalls a lane. The goal is at least 7.8.
+     - ``+test=sustained`` (``FIGURE positions_per_cycle`` at least 7.8)
+   * - R5
+     - From a random start, a lane's valid and credit flip-flops sat behind a
+       gate whose enable was 0 during reset and kept random values. A stale
+       valid later sent a false beat, and zero credits deadlocked the
+       decoder.
+     - high
+     - The synchronized reset is ORed into every clock gate's enable, and the
+       minimum reset length counts the gate's latch.
+     - ``+test=resets +seed=2`` in sign-off's gate simulation from random
+       start states, four-state reset check (script planned)
+   * - R6
+     - ``core_rst_n`` fell just after an edge while ``llr_ready``, a
+       register with synchronous reset, stayed high until the next edge. The
+       detector counted a beat as sent that the slice then dropped.
+       ``ext_valid`` and ``apb_ready`` behaved the same way.
+     - medium
+     - The three outputs are ANDed with their domain's inactive synchronized
+       reset. Since S2 the reset asserts at a clock edge, so they fall at an
+       edge, and the interface states which beats belong to the dropped
+       block.
+     - ``+test=resets +seed=2``
+   * - R7
+     - With ``scan_en`` held at 1 the clock gates' test enable is 1, the
+       timer passes no edge through them, and the flow would neither time nor
+       repair hold in shift. A chain hop between two gated subtrees at FF has
+       about 4 ps less the skew.
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free,
+       sign-off's modes hold them by case analysis, and a chain stays inside
+       one gated subtree where the balance allows.
+     - sign-off timing, mode ``shift`` at FF, scan shift simulation (script
+       planned)
+   * - R8
+     - The SRAM drives unknown read data after an edge with chip enable low.
+       A read at edge R followed by a stall that gated the capture register
+       at R+1 lost two positions' metrics and LLRs. The stager's port had the
+       same hazard.
+     - medium
+     - The capture register loads on the edge after every read, outside the
+       stall's clock gate, at the metric stores and at the stager.
+     - ``+test=stalls +seed=1``
+   * - R9
+     - With 12 um channels the macro row took 359 um of a 362 um core sized at
+       52%, and overflowed it when cell area was counted before scan. Nine
+       lanes overflowed by 1 to 11 um.
+     - medium
+     - The width follows from the row with 10 um channels, and the height
+       from 52% with cell area counted after scan. Nine lanes get their own
+       outline of about 383 by 190 um.
+     - floorplan check in CI (script planned), outline recorded at RTL freeze
+   * - R10
+     - A channel between two macros carries about 1,030 nets and has about
+       590 vertical tracks at 10 um on M3, M5 and the block's share of M7.
+     - medium
+     - The escape also climbs over the macros on M5, M6 and the block's M7
+       tracks, the grid keeps those layers sparse there, and the first global
+       route is judged by the capacity over the macros.
+     - first global route with no overflow, congestion map in its run record
+       (planned)
+   * - R11
+     - One 10-bit compare-and-select level takes about 325 ps at SS in LVT
+       and 270 ps in SLVT, so a four-level tree takes 1.1 to 1.3 ns against
+       about 910 to 940 ps available. State registers that also drove the
+       SRAM write data had 89 to 106 ps from clock to output.
+     - high
+     - Two comparator depths with one-hot selects (21 comparators, about 600
+       to 700 ps), SLVT allowed on the forward engines, and a copy register
+       that drives the write data.
+     - sign-off timing, mode ``func`` at SS, SLVT share check (script
+       planned)
+   * - R12
+     - A skew of 60 ps between an SRAM's clock and its driving registers,
+       built at SS, shrinks to about 35 ps at FF, against 65 ps needed with
+       the 10% derate and 10 ps of hold uncertainty.
+     - low
+     - The SRAM's clock leads the flip-flops that drive it by at least 45 ps
+       at FF, built in the tree without delay cells.
+     - sign-off timing, hold at FF on the SRAMs' input pins
+   * - R13
+     - With blocks dealt to lanes in turn, each lane is busy about 91% of the
+       time at one pass, so its root gate saves little. With idle at its full
+       15%, clock power on root gates alone would have to stay under 4% of
+       two passes.
+     - low
+     - Each block goes to the lowest-numbered lane that can start it, no lane
+       register hangs from the root gate alone, and the plan aims at 92% of
+       flip-flops behind a gate.
+     - power ratio check on the final netlist at TT with ``+test=workload``,
+       ``+test=onepass`` and ``+test=idle``, gated share check (scripts
+       planned)
+   * - R14
+     - About 50,000 synthesized cells, with about 4,400 hold buffers for scan
+       and 1,000 clock buffers, give 55,000 to 57,000 placed cells, above the
+       planned 50,000.
+     - low
+     - The first synthesis counts the cells and sets ``LANES`` to come
+       nearest the planned size, and the plan's estimates are then corrected.
+     - cell counts at the first synthesis and after placement, in the run
+       records (planned)
+   * - R15
+     - The bridge's flag of the core reset was cleared asynchronously, and
+       ASAP7's scan flop has no reset pin, so the flag could not be a scan
+       flop, which the list of registers off the chains left out.
+     - low
+     - Settled by S2. The flag is now a plain two-flip-flop synchronizer of
+       ``core_rst_n`` on ``apb_clk`` with no asynchronous reset, and every
+       flip-flop is on a chain.
+     - scan shift simulation through every chain (script planned)
+   * - S1
+     - A core reset in the middle of block A, while the detector went on
+       sending the rest of A, made the decoder take that rest as the start
+       of a new block. Every later block was then misaligned.
+     - high
+     - A block is valid only with ``llr_last`` on its 64th beat. Any other is
+       discarded and counted in ``FRAME_ERRORS``, and an overlong one is
+       skipped up to its ``llr_last``. The first beat after a reset starts a
+       block, so the rest of A is dropped and the next block decodes. This
+       also keeps the first block after a reset of both domains.
+     - ``+test=framing``, ``+test=resets +seed=2``
+   * - S2
+     - Reset assertion reached running logic asynchronously. The bridge's
+       core-reset flag cleared while a transfer waited for its acknowledge,
+       and ``llr_ready`` and ``ext_valid`` fell within a cycle into a detector
+       and an LDPC decoder that were not in reset.
+     - high
+     - Assertion is synchronized as well as release, in both domains and for
+       the bridge's view of ``core_rst_n`` (two ``apb_clk`` flip-flops). The
+       core-side read data register has no reset, so a finishing read stays
+       stable. The minimum reset lengths of 40 ns include these cycles. With
+       no asynchronous reset left, every flip-flop goes on a scan chain.
+     - ``+test=resets +seed=2``, ``+test=apb``, sign-off's crossings check
