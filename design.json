@@ -36,7 +36,7 @@
   "model": "model/sed_model.py",
   "macros": ["fakeram7_256x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sed_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sed_flow.sdc"]},
   "goal": {"figure": "bench_positions_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,24 @@
+set core_period 1111
+set apb_period 5000
+set llr_budget 445
+set ext_budget 555
+set apb_budget 2000
+set test_share 0.2
+set test_hold ""
+set reset_budget 0
+
+source [file join [file dirname [info script]] sed.sdc]
+
+# test_mode is static, at 0 in functional use and at 1 throughout test, so no
+# path from it is timed. It is left free so that both arms of each reset
+# multiplexer are timed.
+set_false_path -from [get_ports test_mode]
+
+# scan_en and core_rst_n carry a delay on each clock so that both domains see
+# them timed. A launch on one clock that ends at a register of the other is no
+# real path: scan_en settles between shift and capture, and the reset pin
+# reaches the other domain through its own synchronizer, or in test mode at the
+# shift clock that both domains share.
+set both_domains [get_ports {scan_en core_rst_n}]
+set_false_path -from [get_clocks core_clk] -through $both_domains -to [get_clocks apb_clk]
+set_false_path -from [get_clocks apb_clk] -through $both_domains -to [get_clocks core_clk]

@@ -1,0 +1,64 @@
+include = "signoff/sed.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/sed.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sed_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sed_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each synchronized by two flip-flops of every domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive the resets directly, bypassing the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request"]
+reason = "request of the four-phase handshake from the APB bridge into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "acknowledge of the four-phase handshake from the core domain back to the APB bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_addr", "u_bridge.request_write", "u_bridge.request_wdata"]
+reason = "address, direction and write data held in the APB domain from the request's rise to the acknowledge's fall"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata", "u_regs.response_error"]
+reason = "read data and error held in the core domain while the acknowledge is up"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_enable", "apb_addr[0]", "apb_addr[1]", "apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "the bridge completes a transfer by apb_ready alone, byte address bits 1 and 0 are ignored, and no register takes write data above bit 1"
+
+[power]
+workload = "test=workload"
