@@ -183,7 +183,9 @@ LLR values
 
 Values are two's complement. A positive LLR favours a coded 1, and the
 extrinsic output uses the same sign. The specified input range is -31 to +31.
-The code -32 is taken as -31. Every output lies in -31 to +31.
+The code -32 is taken as -31. Every output lies in 0 to +31. A 1 may follow
+any state, so turning a 0 of the best path into a 1 always leaves a valid
+path, and the a-posteriori difference is never below the input LLR.
 
 LLR input
 ---------

@@ -47,7 +47,9 @@ metrics are never added. The sums are formed in 11 bits:
 - for a 0: s0(r) = fa(r) + fb(r-1), for r from 1 to 11 (eleven sums)
 
 The a-posteriori difference is max s1 - max s0. The output is that difference
-less L(k), saturated to -31 and +31.
+less L(k), saturated to -31 and +31. Because every rebased backward value
+fb(r) is at most 0, max s0 never exceeds max s1 - L(k), so the output is
+never negative and only the upper saturation is built.
 
 Bounds. With every LLR within 31, the twelve forward metrics of one position
 lie within 403 of each other once every state is reachable, and within 469

@@ -189,11 +189,11 @@ module combiner (
     .gclk        (output_clock)
   );
 
+  // the difference is never negative, because every backward metric is at
+  // most state 11's, so only the upper saturation is built
   always_ff @(posedge output_clock) begin
     if (difference > 12'sd31) begin
       out_value <= 6'd31;
-    end else if (difference < -12'sd31) begin
-      out_value <= 6'h21;
     end else begin
       out_value <= difference[5:0];
     end

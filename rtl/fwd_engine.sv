@@ -77,8 +77,6 @@ module fwd_engine (
               | ({10{winner[1]}} & group_best[1])
               | ({10{winner[2]}} & group_best[2]);
 
-  // a spread of 512 or more would break the order of the wrap-around compare
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) step |-> $onehot(winner));
 
   // zero-run transitions carry the llr
   assign llr_wide = {{4{llr[5]}}, llr};

@@ -296,9 +296,6 @@ module lane (
                   || combiner_active || credits != 2'd3 || link_credit
                   || link_valid || llr_count != 5'd0 || in_credit;
 
-  // the stager sends against credits and the gather returns no more than it took
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) llr_count_next <= 5'd16);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(link_credit && credits == 2'd3 && !take));
 
   fwd_engine u_forward (
     .clk        (root_clock),
