@@ -312,7 +312,10 @@ The bridge is an APB3 slave. A transfer ends in the first access-phase cycle
 with ``apb_ready`` high. Every transfer crosses into the core domain and back
 by a four-phase handshake, so it takes between 4 and 12 ``apb_clk`` cycles in
 its access phase. ``apb_rdata`` is 0 outside a read's last cycle. The bridge
-serves one transfer at a time in the order the master issues them.
+serves one transfer at a time in the order the master issues them. It does
+not read ``apb_enable``: it raises ``apb_ready`` no earlier than the fourth
+cycle after ``apb_sel`` rises, which is always an access-phase cycle for a
+master that keeps to APB3.
 
 Resets
 ------

@@ -132,6 +132,17 @@ through their clock gate.
 The combiner is a feed-forward pipeline that is not frozen by a stall, and
 takes a gather credit for a beat when the beat's first position enters it.
 
+The stall for the next step is decided a cycle ahead into a register, and
+the SRAM's chip enable is high only in a cycle in which a step advances. A
+stall falls only on an even step. The forward pass waits until two LLRs are
+in its buffer, so the capture register never has to hold a word across the
+read of the next one, at a cost of at most one extra stall cycle when LLRs
+arrive one at a time. Positions t-3 and t-2 wait for their write in a copy
+register and two write-data registers of 126 bits each. The combiner forms no
+sums for a 1, because the LLR cancels: the output is max fa less max s0,
+saturated, which is the same value. An idle lane starts its pass when the
+assignment arrives and stalls until its first LLR, about 7 cycles later.
+
 Units and links
 ---------------
 
@@ -388,6 +399,21 @@ be busy about 91% of the time at one pass and its root gate would save little
 (design review, R13). At full load both rules give the same order. A complete
 block that no lane can take waits in its slot, and when no slot is free
 ``llr_ready`` falls at the next block boundary.
+
+Stager port. A write has priority at the SRAM port, and lane reads go round
+robin. Each lane's read-ahead buffer holds 60 LLRs and asks for its next
+word once 20 or fewer are left. Over 120 sustained blocks a read waited at
+most 8 cycles for the port, and the buffer still held 9 LLRs when the word
+landed. A slot is taken, lowest free first, with a block's first beat, and
+freed when the read of its last word is granted. The queue of complete blocks
+holds ``LANES`` entries.
+
+Start from idle. A running lane takes a second block before a higher lane
+takes its first, so a stream that starts from idle fills the lanes in pairs.
+Lane 7 gets its first block about 1,650 cycles after the first beat, and the
+first 16 blocks leave at about 7.79 positions a cycle. Steady state is 7.87,
+and the sustained figure is measured after eight blocks have left, over 40
+blocks.
 
 Output order. Within a block the beats leave from index 63 down to 0. Beats of
 different blocks interleave in an order left to the gather's round-robin
