@@ -40,3 +40,7 @@ EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 .PHONY: equivalence
 equivalence: $(SYNTH_DIR)/sed.v
 	tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_SCAN) $(EQUIV_WALL) $(THREADS) $(EQUIV_DIR) $(SYNTH_DIR) $(DESIGN_FILES)
+
+# simulator for the project's own checks (scripts/): $(CHECK_SIM) TOP[,TOP] FILE... [+PLUSARG...],
+# with SIM_RUN in the environment
+CHECK_SIM = tools/check_sim.sh
