@@ -33,3 +33,41 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flops"
+
+# clock gates that synthesis inferred come with their test enable tied low,
+# so scan insertion moves each onto the scan enable, or shift loses the clock
+set retied 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCoreAutoPlaceable] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    lappend old_nets $net
+    $test_pin disconnect
+  }
+  $test_pin connect $scan_enable
+  incr retied
+}
+
+# tie cells left driving nothing go too
+foreach net [lsort -unique $old_nets] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $retied clock gates moved onto $scan_enable_port"

@@ -1,0 +1,56 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+# Utilization is cell and macro area over the core, with cells counted as
+# the floorplan's initialisation counts them: after the scan swap, without
+# taps and end caps. The specification's starting figure applies to the
+# floorplan's database, and a later database is only reported.
+set tolerance_pct 0.5
+
+set database $::env(CHECK_DB)
+if {![file readable $database]} {
+  puts "FAIL check-utilization: no database $database"
+  exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+
+proc area_of {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set cell_area 0.0
+set macro_area 0.0
+set other_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area_of $master]}]
+  } elseif {$type eq "CORE_SPACER"} {
+    continue
+  } elseif {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
+    set other_area [expr {$other_area + [area_of $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [area_of $master]}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {$core_area <= 0 || $cell_area <= 0 || $macro_area <= 0} {
+  puts "FAIL check-utilization: $database lacks a core, cells or macros"
+  exit 1
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set with_taps [expr {100.0 * ($cell_area + $macro_area + $other_area) / $core_area}]
+set figures [format "%.2f%% in %s (cells %.0f um2, macros %.0f um2, core %.3f x %.3f um); %.2f%% with taps" \
+  $utilization [file tail $database] $cell_area $macro_area [um [$core dx]] [um [$core dy]] $with_taps]
+
+if {[info exists ::env(CHECK_REPORT_ONLY)]} {
+  puts "note check-utilization: $figures"
+  exit 0
+}
+set target_pct [expr {100.0 * $target_utilization}]
+set verdict [expr {abs($utilization - $target_pct) <= $tolerance_pct ? "PASS" : "FAIL"}]
+puts [format "%s check-utilization: %s, target %.0f%% within %.1f points" $verdict $figures $target_pct $tolerance_pct]
+exit [expr {$verdict ne "PASS"}]
