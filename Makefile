@@ -32,7 +32,7 @@ $(eval $(call stage,3_pins,pins,$(FLOW_OUT)/2_grid.odb))
 $(eval $(call stage,4_place,place,$(FLOW_OUT)/3_pins.odb flow/scan_stitch.tcl flow/report_placed.tcl))
 $(eval $(call stage,5_groute,groute,$(FLOW_OUT)/4_place.odb))
 
-.PHONY: floorplan place groute picture ir check-floorplan early ci
+.PHONY: floorplan place groute picture ir check-floorplan early ci model ci-signoff ci-equivalence
 
 floorplan: $(FLOW_OUT)/3_pins.odb
 
@@ -55,4 +55,109 @@ check-floorplan: $(FLOW_OUT)/4_place.odb
 early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/sed.toml --early $(FLOW_OUT)/4_place.def --out build/signoff-early
 
-ci: place check-floorplan early
+# what CI runs on every landing
+ci: model ci-signoff place check-floorplan ci-equivalence early
+
+model:
+	cd model && python3 check_model.py 120
+
+ci-signoff:
+	signoff run signoff/sed.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+ci-equivalence: $(FLOW_OUT)/4_place.odb
+	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/4_place.v EQUIV_SCAN=1 EQUIV_DIR=$(SYNTH_DIR)/equiv-placed
+
+# clock tree, routing and finish
+$(eval $(call stage,6_cts,cts,$(FLOW_OUT)/4_place.odb flow/clock_report.tcl))
+$(eval $(call stage,7_route,route,$(FLOW_OUT)/6_cts.odb))
+$(eval $(call stage,final,finish,$(FLOW_OUT)/7_route.odb))
+
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_256x256.lef
+GDS_CELLS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+SIGNOFF_OUT ?= build/signoff/sed
+
+.PHONY: cts route final gds final-reports signoff
+
+cts: $(FLOW_OUT)/6_cts.odb
+
+route: $(FLOW_OUT)/7_route.odb
+
+final: $(FLOW_OUT)/final.odb
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
+	nice $(PYTHON_EXE) flow/gds.py --def $(FLOW_OUT)/final.def --top sed --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty 'fakeram7_.*' \
+	  --out $@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+
+gds: $(FLOW_OUT)/final.gds
+
+# timing of each mode at SS and FF on extracted parasitics, and the routed picture
+final-reports: $(FLOW_OUT)/final.odb
+	for mode in func shift; do \
+	  FLOW_SDC=constraints/sed_$$mode.sdc $(LAYOUT_RUN) flow/report_final.tcl > $(FLOW_OUT)/report_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/report_$$mode.log; exit 1; }; \
+	  cat $(FLOW_OUT)/reports/final_$${mode}_summary.txt; \
+	done
+	QT_QPA_PLATFORM=offscreen nice openroad -gui -no_splash flow/picture_routed.tcl > $(FLOW_OUT)/picture_routed.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/picture_routed.log; exit 1; }
+
+# The whole sign-off takes up to 40 minutes and 36 GB, so it runs in the
+# background, one at a time, with its log beside its folder.
+signoff: $(FLOW_OUT)/final.gds
+	@if [ -f $(SIGNOFF_OUT).pid ] && kill -0 $$(cat $(SIGNOFF_OUT).pid) 2> /dev/null; then \
+	  echo "sign-off $$(cat $(SIGNOFF_OUT).pid) is still running"; exit 1; fi
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	nohup nice signoff run signoff/sed.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & echo $$! > $(SIGNOFF_OUT).pid
+	@echo "sign-off runs in the background; its log is $(SIGNOFF_OUT).log"
+
+# own checks
+# They read the final netlist and database (CHECK_VIEW=4_place for the
+# placed ones) and fail while those are missing. Power runs outside CI.
+CHECK_VIEW ?= final
+CHECK_NETLIST ?= $(FLOW_OUT)/$(CHECK_VIEW).v
+CHECK_DB ?= $(FLOW_OUT)/$(CHECK_VIEW).odb
+CHECK_DEF ?= $(FLOW_OUT)/$(CHECK_VIEW).def
+CHECK_SPEF ?= $(wildcard $(FLOW_OUT)/$(CHECK_VIEW).spef)
+CHECK_FLOORPLAN_DB ?= $(FLOW_OUT)/1_floorplan.odb
+CHECK_OUT ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_RUN = SIM_RUN='$(SIM_RUN)' CHECK_SIM='$(CHECK_SIM)' THREADS=$(THREADS)
+CELL_LIBS = $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
+CHECK_TARGETS = check-slvt check-gating check-utilization scan-shift four-state power
+
+.PHONY: checks $(CHECK_TARGETS)
+
+checks: check-slvt check-gating check-utilization scan-shift four-state
+
+$(CHECK_TARGETS) $(CHECK_OUT)/cells.v: THREADS = $(CHECK_THREADS)
+
+# cell models for simulation, from the kit's Liberty; the clock gate, which
+# Liberty leaves out, and the SRAM have models in scripts/models
+$(CHECK_OUT)/cells.v: $(CELL_LIBS)
+	@test -n "$(CELL_LIBS)" || { echo "no Liberty files in $(KIT_DIR)/lib/NLDM"; exit 1; }
+	mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" \
+	  > $(CHECK_OUT)/cells.log 2>&1 || { tail -20 $(CHECK_OUT)/cells.log; exit 1; }
+	mv $@.new $@
+
+check-slvt:
+	CHECK_DB=$(CHECK_DB) $(LAYOUT_RUN) scripts/check_slvt.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
+
+check-gating:
+	CHECK_DB=$(CHECK_DB) $(LAYOUT_RUN) scripts/check_gating.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
+
+check-utilization:
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT_ONLY=1 $(LAYOUT_RUN) scripts/check_utilization.tcl 2>&1 | grep -E '^(note|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(LAYOUT_RUN) scripts/check_utilization.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
+
+scan-shift: $(CHECK_OUT)/cells.v
+	$(CHECK_RUN) scripts/scan_shift.sh $(CHECK_NETLIST) $< $(CHECK_OUT)/scan-shift
+
+four-state: $(CHECK_OUT)/cells.v
+	$(CHECK_RUN) scripts/four_state.sh $(CHECK_NETLIST) $< $(CHECK_OUT)/four-state $(DESIGN_FILES)
+
+power: $(CHECK_OUT)/cells.v
+	$(CHECK_RUN) scripts/power.sh $(CHECK_NETLIST) $(CHECK_DEF) '$(CHECK_SPEF)' $< $(CHECK_OUT)/power $(CHECK_BENCH)

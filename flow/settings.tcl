@@ -97,3 +97,26 @@ set asynchronous_ports {core_rst_n apb_rst_n}
 # global route
 set escape_layers {M5 M6 M7}
 set rail_layers {M1 M2}
+
+# clock tree; the fast corner takes the same SRAM view as the slow one
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_clock_pin clk
+# The SRAM clock must lead its flops by 45 ps at FF. The tap is chosen for
+# 10 ps more, which the routed wires and later repairs may take.
+set sram_clock_lead_min 45
+set sram_clock_lead_aim 55
+set sram_tap_tries 12
+set port_buffer BUFx4_ASAP7_75t_L
+
+# timing repair; hold margins on estimated wires and on extracted ones
+set setup_margin 0
+set hold_margin 5
+set routed_hold_margin 3
+set slvt_limit_pct 32
+
+# finish
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules
