@@ -744,9 +744,13 @@ them with measured figures, which the run records keep.
        4,400 hold buffers for scan and 1,000 clock buffers
      - 55,000 to 57,000 placed (design review, R14)
 
-The first synthesis counts the cells and sets ``LANES`` to come nearest the
-planned size. The cell, area and outline figures in this plan are then
-corrected.
+The first synthesis gave 53,220 cells with 17,313 flip-flops and about
+8,800 um2 of standard cells (run ``r01_synth``). The stager came out at
+about 11,000 cells against 5,000 planned, mostly its read-ahead buffers. A
+ninth lane would add about 5,000 cells and a tenth SRAM and move the count
+further from the planned size, so ``LANES`` is 8. The routed block holds
+64,258 cells (run ``r04_signoff``), of which about 8,400 are hold buffers,
+mostly on scan-in paths, against the 4,400 estimated above.
 
 Verification
 ------------
@@ -833,18 +837,18 @@ fails.
    :header-rows: 1
 
    * - item
-     - state
+     - make target
    * - reference model and its check
-     - exists
-   * - ``make model``
-     - planned
-   * - testbench and its eleven runs
-     - written, not yet run on the complete RTL
-   * - sign-off configuration for coverage, mutants and the other checks
-     - planned
-   * - scan shift simulation
-     - planned
-   * - four-state reset check
-     - planned
-   * - SLVT share, gated share, power ratios and utilization checks
-     - planned
+     - ``make model``
+   * - testbench, eleven runs on the RTL
+     - ``scripts/sim.sh``, and sign-off's bench
+   * - SLVT share, gated share, utilization
+     - ``make check-slvt``, ``make check-gating``, ``make check-utilization``
+   * - scan shift through every chain
+     - ``make scan-shift``
+   * - four-state reset check, RTL and netlist
+     - ``make four-state``
+   * - standard-cell power of the three loads and their ratios
+     - ``make power``
+
+The runs and their figures are recorded in ``runs/``.

@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+r01_synth,2026-12-22,2c27139,synthesis,+2.1 (estimate),0,,,,53220,33579,first synthesis at SS; LANES kept at 8
+r02_place,2026-12-22,2c27139,global route,-118.6,-132.8,,0,,54487,,test_mode paths timed as functional; register paths +5.4 ps
+r03_cts_trials,2026-12-23,3c6c95d,detailed route,+96 (sign-off),0,-257 to +8,0,0,64259,11318,SRAM clock pins off the tree with their own buffers; see r03_clock_tree.rst
+r04_signoff,2026-12-23,3c6c95d,sign-off,+123.6,0,+7.8 func FF; -124 shift SS,0,995 (grid vias),64258,11317,first whole sign-off: FAIL on shift hold, grid DRC, one bench run on netlists
