@@ -161,3 +161,46 @@ four-state: $(CHECK_OUT)/cells.v
 
 power: $(CHECK_OUT)/cells.v
 	$(CHECK_RUN) scripts/power.sh $(CHECK_NETLIST) $(CHECK_DEF) '$(CHECK_SPEF)' $< $(CHECK_OUT)/power $(CHECK_BENCH)
+
+# hand-off views
+# One session writes the abstract, the netlist, the parasitics and the
+# constraints from the routed database, one more for each corner writes its
+# timing model, and the check reads them all back.
+VIEWS_OUT ?= build/views
+VIEWS_THREADS ?= 4
+VIEWS_COMMON = $(FLOW_COMMON) flow/views_common.tcl
+VIEWS_LAYOUT = $(addprefix $(VIEWS_OUT)/sed,.lef .v .spef .sdc)
+VIEWS_MODELS = $(addprefix $(VIEWS_OUT)/sed,_ss.lib _ff.lib)
+export VIEWS_OUT
+
+.PHONY: views
+
+views: $(VIEWS_OUT)/check.txt
+
+$(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_OUT)/check.txt: private THREADS = $(VIEWS_THREADS)
+
+$(VIEWS_LAYOUT) &: $(FLOW_OUT)/final.odb $(VIEWS_COMMON) flow/views.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(VIEWS_OUT)
+	$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_OUT)/views.log 2>&1 || { tail -20 $(VIEWS_OUT)/views.log; exit 1; }
+
+$(VIEWS_OUT)/sed_%.lib: $(VIEWS_OUT)/sed.spef $(VIEWS_OUT)/sed.sdc $(VIEWS_COMMON) flow/views_model.tcl
+	VIEWS_CORNER=$* $(LAYOUT_RUN) flow/views_model.tcl > $(VIEWS_OUT)/model_$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/model_$*.log; exit 1; }
+
+$(VIEWS_OUT)/sed.gds: $(FLOW_OUT)/final.gds
+	cp $< $@
+
+# chain lengths and order, as the stitching after placement listed them
+$(VIEWS_OUT)/sed_scan.txt: $(FLOW_OUT)/4_place.odb
+	cp $(FLOW_OUT)/reports/scan_chains.txt $@
+
+# The routed layout's DEF is named with its hash, which the sign-off report
+# also records for the layout it judged.
+$(VIEWS_OUT)/check.txt: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_OUT)/sed.gds $(VIEWS_OUT)/sed_scan.txt flow/views_check.tcl
+	rm -f $@ $@.new
+	set -o pipefail; sha256sum $(FLOW_OUT)/final.def | awk '{print "layout " $$2 " sha256 " $$1}' > $@.new
+	for part in layout netlist models; do \
+	  VIEWS_CHECK=$$part $(LAYOUT_RUN) flow/views_check.tcl > $(VIEWS_OUT)/check_$$part.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|note|Error)|passed,' $(VIEWS_OUT)/check_$$part.log | tee -a $@.new; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	mv $@.new $@

@@ -1,0 +1,414 @@
+Integration of the sed block
+============================
+
+The block ``sed`` is hardened as one flat level in ASAP7 and is handed to chip
+integration as a set of views of its routed layout. ``make views`` writes them
+into ``build/views/`` from the flow's final database, which it brings up to
+date first, and reads each of them back before it finishes. Its sessions run
+on ``VIEWS_THREADS`` threads (4 by default). What the block does at its ports and registers is
+specified in the document "Interface of the sed block". The plan ("Plan of the
+sed block") derives the floorplan, clocking and budgets that this document
+restates for integration.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - file
+     - contents
+     - how it is made
+   * - ``sed.gds``
+     - layout of the block
+     - a copy of ``build/flow/final.gds``, the routed DEF merged with the
+       cells' GDS, in which the nine SRAMs are empty cells because the kit
+       has no layout for ``fakeram7_256x256``
+   * - ``sed.lef``
+     - abstract with the outline, the signal and supply pins, and the
+       obstructions of every routing layer
+     - the router's abstract of the routed database, with the supply pins and
+       obstructions rewritten as described below
+   * - ``sed_ss.lib``, ``sed_ff.lib``
+     - timing models of the functional mode, one cell ``sed`` in libraries
+       ``sed_ss`` and ``sed_ff``
+     - each in a session of its own with one corner's libraries, the
+       extracted parasitics and the functional constraints without
+       ``set_driving_cell``
+   * - ``sed.v``
+     - netlist of the routed layout, without supply connections
+     - written from the final database with the fill and tap cells left out
+   * - ``sed.spef``
+     - parasitics of every signal net
+     - extracted from the routed wires with the kit's rules
+       (``rcx_patterns.rules``), which are the only set the kit has, so the
+       same file serves SS and FF
+   * - ``sed.sdc``
+     - constraints of the functional mode
+     - written by the timer from the functional constraints on the routed
+       layout, so the port budgets name their reference registers and no
+       file outside the view is sourced
+   * - ``sed_scan.txt``
+     - the scan chains with their lengths, inversions, clocks and end flip-flops
+     - a copy of the stitching report, ``build/flow/reports/scan_chains.txt``
+   * - ``check.txt``
+     - the hash of the routed DEF and the results of the checks below
+     - ``make views``
+
+The constraints for the views are copies of ``constraints/*.sdc`` in
+``build/views/constraints/`` with every ``set_driving_cell`` removed. The
+timing model counts a driving cell into every arc of the block, about 25 ps
+on ASAP7, and the cell named there belongs to the slow library. ``sed.sdc``
+is written from the same copies, because the chip's own drivers take that
+place at the top level. It keeps the output load of 5 fF.
+
+The netlist holds every logic cell, clock buffer and hold buffer of the
+layout. Fill (``FILLER*``) and tap (``TAPCELL_ASAP7_75t_L``) cells are left
+out. A netlist for LVS with supply connections is not among the views.
+
+Outline and pins
+----------------
+
+The block is 353.646 um wide and 198.18 um tall, as the abstract gives it,
+with its origin at the lower left corner. It must be placed unrotated and
+unmirrored (R0), with its origin at an x that is a multiple of 0.192 um and a
+y that is a multiple of 0.048 um. The platform's M4 and M5 tracks then meet
+the block's pins, and its M7 tracks meet the corridors that the block leaves
+to the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - pins
+     - span along the edge
+   * - west
+     - ``llr_*``, ``scan_en``, ``test_mode``, ``scan_in``
+     - M4
+     - 77
+     - y from 88.4 to 197.4 um
+   * - east
+     - ``ext_*``, ``scan_out``
+     - M4
+     - 81
+     - y from 135.2 to 152.8 um
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n`` and the
+       other ``apb_*`` ports
+     - M5
+     - 85
+     - x from 88.5 to 265.2 um
+   * - south
+     - none
+     -
+     - 0
+     -
+
+Each pin is 24 nm wide and reaches 84 nm into the block. The obstructions
+leave each pin free, with the layer's spacing around it, so a wire of the top
+level can end on it from outside the block. Every other part of M1 to M6 is
+obstructed over the whole outline.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are the block's supply pins. Each consists of the block's
+M9 straps, which run the full height and are the supply ports of the layout,
+and its M8 straps, which run the full width. Every strap is 1.6 um wide, and
+the straps of one net repeat every 10.8 um. As the abstract gives them, the
+VSS straps start at 4.06 um and the VDD straps at 9.46 um from the origin, in
+x on M9 and in y on M8. ``VDD`` has 32 straps on M9 and 18 on M8, and ``VSS``
+has 33 and 18. The top level's grid joins them at the block's edges, on M9 at
+the north and south edges and on M8 at the west and east edges. M8 and M9
+carry no signals over the block.
+
+The static IR drop of the block is limited to 3% per rail at TT (21 mV),
+with each SRAM taken at 6 mW. That limit applies to this level alone. In the
+chip the drop of the top level's grid down to the block's straps adds to the
+block's own, so the chip's budget must leave the block its 3%. The last
+complete sign-off run (report ``build/signoff/sed/report.json``, check
+``ir``) found 1.742% (12.2 mV) on ``VDD`` and 1.635% (11.4 mV) on ``VSS``,
+with ideal supplies on every M9 strap. The SRAMs' power in that figure rests
+on an assumed 6 mW each, so the figure is an estimate.
+
+M7 track ownership
+------------------
+
+The top level owns one M7 track in three over the whole block for the read
+path's buses. With the platform's M7 tracks at 0.016 um plus multiples of
+0.064 um, the top level's tracks over the block lie at 0.016 um plus
+multiples of 0.192 um from the block's origin, 1842 of them. The block
+routes on the other two tracks of each three, and its power via stacks land
+only on those. The layout itself carries an M7 blockage on each of the top
+level's tracks.
+
+In the abstract, M7 is obstructed everywhere except a corridor over each of
+the top level's tracks, from the south edge to the north edge. A corridor is
+96 nm wide, which is the track's 32 nm wire with the layer's 32 nm spacing
+on either side. Each obstruction covers a pair of the block's tracks and is written
+with ``DESIGNRULEWIDTH 0.032``. Without that statement a router takes the
+96 nm obstruction for wide metal, asks for the wide spacing of 72 nm, and
+finds no free track over the block. The obstructions of the other layers
+carry their layer's minimum width in the same way, for the same reason at the
+pins.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in ``func``
+     - period in ``shift``
+   * - ``core_clk``
+     - ``core_clk``, north
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``apb_clk``
+     - ``apb_clk``, north
+     - 5.0 ns (200 MHz), asynchronous to ``core_clk``
+     - 10 ns
+
+Both clocks have 35 ps of setup and 10 ps of hold uncertainty. Cells and
+wires are derated by 5% early and late, and the SRAMs by 10%. Every port
+budget below is an external delay that counts from the mean arrival of the
+port's clock at the block's registers, not from the clock pin.
+``sed.sdc`` names a register near that mean as each delay's reference pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay, max
+     - external delay, min
+   * - ``llr_valid``, ``llr_data``, ``llr_tag``, ``llr_last`` in, ``llr_ready`` out
+     - ``core_clk``
+     - 445 ps
+     - 0
+   * - ``ext_valid``, ``ext_data``, ``ext_tag``, ``ext_index``, ``ext_last`` out, ``ext_ready`` in
+     - ``core_clk``
+     - 555 ps
+     - 0
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``, ``apb_wdata`` in, ``apb_rdata``, ``apb_ready``, ``apb_slverr`` out
+     - ``apb_clk``
+     - 2.0 ns
+     - 0
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 20% of the period
+     - 0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_clk``
+     - 20% of the period
+     - 0
+   * - ``scan_en``, ``test_mode``
+     - both
+     - 20% of each period
+     - 0
+
+The reset pins are asynchronous. Each is bounded by a maximum delay of one
+``core_clk`` period from the pin to the first stage of its synchronizers,
+with clock latency ignored and hold unchecked.
+
+The top level's registers that face these ports must be clocked against the
+block's insertion delay. The models give it as clock tree path arcs on
+``core_clk`` and ``apb_clk``, and ``check.txt`` lists their range at both
+corners (lines ``insertion_*``).
+
+Timing models
+-------------
+
+The models describe the functional mode, with ``scan_en`` and ``test_mode``
+held at 0. Scan shift has no model, and is timed at the top level on the
+netlist with ``sed.spef`` and the block's shift constraints
+(``constraints/sed_shift.sdc``).
+
+The models hold nominal delays at their corner. The model writer leaves out
+the constraints' derates, so a model's arc equals the netlist's timing with
+the derates removed, and the check holds the SS model's output arrivals to
+that. The top level applies its own derates to the model's arcs. At the
+outputs a 5% derate on the model gives the block's own derated arrival,
+because every cell and wire of those paths is derated alike. The setup and
+hold checks at the inputs do not gain the derate of the block's internal
+clock and data paths that way, so they are optimistic by about 5% of those
+paths. ``check.txt`` states how much slack
+the inputs lose at SS when the derates are applied (the second ``note``
+line). The flat netlist with ``sed.spef`` and ``sed.sdc`` is therefore the
+reference at the block's inputs.
+
+The model writer also leaves out exceptions with ``-through`` or ``-to``. The
+reset pins therefore appear with setup and hold checks against their clocks
+(``core_rst_n`` against both). They stand for the bound to the first
+synchronizer stage and must not be timed as synchronous inputs. The top level
+times them as ``sed.sdc`` does.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous. The block
+synchronizes each of them with two flip-flops of its own domain, for
+assertion and release, and ``core_rst_n`` also with two flip-flops of the APB
+domain for the bridge. No synchronizer is needed outside. A reset that the
+chip already releases in step with the block's clock passes the block's
+synchronizer too and takes effect two cycles later. The chip's reset
+source must be free of glitches, must hold each pin low for at least 40 ns,
+and must keep both clocks running while a reset is asserted. A reset takes
+effect at the second edge of its clock after the pin falls and ends at the
+second edge after the pin rises. The interface document (section "Resets")
+gives what each reset does and in which cycles the ports take transfers
+again. In test mode (``test_mode`` high) the pins drive the resets directly,
+so during scan shift both pins must be held high.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of 16 chains. Chains 0 to 14 hold
+the core domain's flip-flops and shift on ``core_clk``. Chain 15 holds the APB
+domain's flip-flops and shifts on ``apb_clk``. ``scan_in[n]`` enters on the
+west edge and ``scan_out[n]`` leaves on the east edge. The kit's scan
+flip-flop has an inverted output only, so every stage inverts. After as many
+shift cycles as the chain is long, ``scan_out[n]`` gives the complement of
+the bit shifted in where the length is odd, and the bit itself where it is
+even. The stitching report of the layout (``build/flow/reports/scan_chains.txt``,
+handed over as ``sed_scan.txt``) gives these lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 8, 9, 12, 13, 14
+     - ``core_clk``
+     - 1142, 1150, 1164, 1154, 1154, 1154
+     - same polarity
+   * - 1, 2, 3, 4, 5, 6, 7, 10, 11
+     - ``core_clk``
+     - 1151, 1169, 1149, 1149, 1149, 1149, 1149, 1121, 1153
+     - inverted
+   * - 15
+     - ``apb_clk``
+     - 56
+     - same polarity
+
+In scan shift, ``test_mode`` and ``scan_en`` are high, both clocks run at
+10 ns, every clock gate passes the clock, no SRAM is enabled and both reset
+pins are held high.
+
+What integration provides
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+   * - ``core_clk``
+     - 900 MHz, balanced against the block's insertion delay at the registers
+       that face the LLR and extrinsic ports
+   * - ``apb_clk``
+     - 200 MHz, asynchronous to ``core_clk`` and balanced against the block's
+       insertion delay at the APB master
+   * - ``core_rst_n``, ``apb_rst_n``
+     - asynchronous, active low, free of glitches, at least 40 ns low with
+       both clocks running
+   * - ``scan_en``, ``test_mode``
+     - held at 0 in functional use, driven by the chip's test controller in
+       test
+   * - ``scan_in``, ``scan_out``
+     - connected to the chip's test controller, with chain 15 on the APB clock
+   * - ``llr_*``
+     - the detector, on the west side, within the 445 ps budget
+   * - ``ext_*``
+     - the LDPC decoder, on the east side, within the 555 ps budget
+   * - ``apb_*``
+     - an APB3 master, on the north side, within the 2.0 ns budget
+   * - ``VDD``, ``VSS``
+     - the top level's grid joined to the M8 and M9 straps at the edges, with
+       the drop to those straps counted in the chip's own share
+   * - M7
+     - the top level's buses on its own tracks only
+
+Checks of the views
+-------------------
+
+``make views`` runs three checks after writing the views and stops on the
+first that fails. Each writes its own log beside the views, and ``check.txt``
+collects their lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what is checked
+   * - ``layout``
+     - The abstract's size is the die's. Its signal pins equal the layout's
+       ports in name and shape, and each lies on the edge that the floorplan
+       gives its group. The supply pins hold exactly the layout's M8 and M9
+       straps. No pin lies under an obstruction, and every obstruction carries
+       its layer's minimum width as design rule width. On every routing layer
+       the only free areas are pin openings, supply straps and, on M7,
+       exactly one corridor per top level track over the full height. The
+       layout's own M7 blockages stand on the same tracks, and none of the
+       block's M7 metal reaches into a corridor.
+   * - ``netlist``
+     - The netlist's ports equal the abstract's signal pins in name and
+       direction, and no fill or tap cell is left. ``sed.spef`` reads onto the
+       netlist without a warning, and every driver without parasitics drives
+       no load. ``sed.sdc`` holds ``scan_en`` and ``test_mode`` at 0, has no
+       ``set_driving_cell`` and reads without a warning. Worst slack at SS is
+       noted with and without the derates.
+   * - ``models``
+     - Each model's cell has exactly the abstract's signal pins. Every input
+       that reaches a register has setup and hold checks, and every output
+       has an arc from a clock. Both clocks have insertion arcs. In a wrapper
+       that holds the block as one cell, the SS model gives the netlist's
+       nominal arrival at every output within 2 ps, and every output arrives
+       earlier at FF than at SS.
+
+Each part was seen to fail once on altered views. The M7 checks failed on an
+abstract with the obstruction over one pair of the block's tracks removed and
+on one with every M7 obstruction shifted by one track, and the design rule
+width check on an abstract written without it. The port check failed on an
+abstract without the pin ``llr_last``, and the corner check on an FF model
+that was a copy of the SS model.
+
+Sign-off state
+--------------
+
+The block is not signed off. The last complete sign-off run (report
+``build/signoff/sed/report.json``) ended with SIGNOFF FAIL. Its ``inputs``
+name the DEF it judged by hash, which ``check.txt`` gives for the views. Its
+failing checks were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding in that report
+   * - ``gatesim``
+     - ``+test=apb`` fails on the synthesized and the final netlist, where a
+       burst of 14 transfers had 1 idle cycle.
+   * - ``slack``
+     - Hold in mode ``shift`` fails at SS, TT and FF. The worst is -0.124 ns
+       at SS from ``core_rst_n`` to ``u_lane[5].credits[0]``, and 453
+       endpoints miss at SS. Output hold in ``shift`` misses by 0.033 ns at
+       ``ext_valid``.
+   * - ``drc``
+     - There are 895 markers of rule M6.W.2 and 100 of rule V7.M7.EN.1, which
+       stock blocks do not have.
+   * - ``record``
+     - ``runs/signoff.csv`` has no row for the run.
+
+In the same run the functional mode met setup and hold at SS, TT and FF,
+with a worst hold slack of 0.0078 ns at FF, and the IR drop check passed with
+the figures given above. Every path through an SRAM rests on the macro's
+typical view and is an estimate. Until the block signs off, the views are
+those of the best routed database and change with each new layout.
