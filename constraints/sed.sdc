@@ -95,6 +95,19 @@ if {$reset_budget ne ""} {
     set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports core_rst_n]
     set_input_delay {*}$apb_edge -max $reset_budget [get_ports apb_rst_n]
     set_input_delay {*}$apb_edge -min 0 [get_ports apb_rst_n]
+
+    # core_rst_n is timed against core_clk at the core's registers and against
+    # apb_clk at the bridge's, each delay counting from its own clock's mean
+    # arrival. A launch on apb_clk that ends at a core_clk register or port
+    # times the pin against the wrong tree, so it keeps only a bound of one
+    # core period and no hold check. The pin is held inactive while the chains
+    # shift and changes only between loads.
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks apb_clk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
+
+    # the same for a launch on core_clk at the bridge's registers
+    set_max_delay -ignore_clock_latency $apb_period -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks apb_clk]
+    set_false_path -hold -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks apb_clk]
 }
 set core_reset_first [get_pins {u_core_reset.u_sync.first_stage*/D u_core_reset_seen.u_sync.first_stage*/D}]
 set apb_reset_first [get_pins u_apb_reset.u_sync.first_stage*/D]

@@ -14,11 +14,9 @@ source [file join [file dirname [info script]] sed.sdc]
 # multiplexer are timed.
 set_false_path -from [get_ports test_mode]
 
-# scan_en and core_rst_n carry a delay on each clock so that both domains see
-# them timed. A launch on one clock that ends at a register of the other is no
-# real path: scan_en settles between shift and capture, and the reset pin
-# reaches the other domain through its own synchronizer, or in test mode at the
-# shift clock that both domains share.
-set both_domains [get_ports {scan_en core_rst_n}]
-set_false_path -from [get_clocks core_clk] -through $both_domains -to [get_clocks apb_clk]
-set_false_path -from [get_clocks apb_clk] -through $both_domains -to [get_clocks core_clk]
+# scan_en carries a delay on each clock so that both domains see it timed. A
+# launch on one clock that ends at a register of the other is no real path,
+# since scan_en settles between shift and capture. The shared constraints
+# bound the same paths of core_rst_n for the flow and the shift mode alike.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -42,7 +42,7 @@ add_pdn_stripe -grid core -layer M9 -width $upper_width -pitch $upper_pitch \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_columns 1
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_columns 1 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_cut_pitch
 
 # Macros: a few M5 straps over the back of each macro, away from its pin
@@ -69,7 +69,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     -spacing [expr {$macro_m5_pitch / 2 - $macro_m5_width}] \
     -offset [um [expr {[on_block_track $start] - [$box xMin]}]] -number_of_straps $macro_m5_count
   add_pdn_connect -grid $name -layers {M4 M5}
-  add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_columns 1
+  add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_columns 1 -max_rows $stack_rows
 }
 
 file mkdir $report_dir

@@ -69,6 +69,10 @@ set macro_m5_count 2
 set upper_width 1.6
 set upper_pitch 10.8
 set stack_cut_pitch 0.078
+# An M6 pad may be at most 0.64 um tall, so a stack under an M8 strap takes
+# 8 rows of cuts (a 0.60 um pad) rather than the 20 that the strap has room
+# for. With the same rows on every layer, the M7 pad encloses the end V7 cuts.
+set stack_rows 8
 set m8_cut_pitch 0.114
 
 # drop analysis; the platform gives M8 and M9 no resistance
@@ -113,8 +117,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 
 # timing repair; hold margins on estimated wires and on extracted ones
 set setup_margin 0
-set hold_margin 5
-set routed_hold_margin 3
+set hold_margin 10
+set routed_hold_margin 8
 set slvt_limit_pct 32
 
 # finish
