@@ -62,7 +62,7 @@ model:
 	cd model && python3 check_model.py 120
 
 ci-signoff:
-	signoff run signoff/sed.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/sed.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-equivalence: $(FLOW_OUT)/4_place.odb
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/4_place.v EQUIV_SCAN=1 EQUIV_DIR=$(SYNTH_DIR)/equiv-placed

@@ -17,7 +17,7 @@ gui::set_display_controls "Instances/Physical/*" visible false
 foreach layer {M1 V1 M2 V2 M3 V3 V7 M8 V8 M9} {
   gui::set_display_controls "Layers/$layer" visible false
 }
-save_image -width 900 \
+save_image -width 600 \
   -area [list 0 0 [expr {double([$die xMax]) / $microns}] [expr {double([$die yMax]) / $microns}]] \
   $out_dir/final.png
 exit

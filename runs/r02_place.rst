@@ -39,3 +39,6 @@ macro's pin edge, as the plan expects, with no overflow.
 
 Not checked in this run: hold, detailed routability, and IR drop beyond the
 flow's own estimate (VDD 1.85%, VSS 1.40% without an activity file).
+
+The congestion map of this global route is ``r02_congestion.png`` (routing
+use by tile, drawn by ``flow/groute.tcl`` from the router's usage figures).

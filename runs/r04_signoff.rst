@@ -46,9 +46,9 @@ Causes and fixes:
   1.536 um tall (M6 allows 0.64 um) and left the last V7 cut without M7 end
   enclosure.
 - The apb run failed on both netlists, from every start, on a check of
-  back-to-back APB transfers that was new in the bench. The bench check of
-  the same run, on the RTL, passed. Its cause is recorded with the next
-  run.
+  back-to-back APB transfers that was an uncommitted addition to the bench
+  at the time of the run. The bench check of the same run, on the RTL,
+  passed.
 - Scan shift (own check, not part of the command) failed on 10 of 16 chains,
   because the 90 clock gates that synthesis inferred had their test enable
   tied low. Scan insertion now moves them onto ``scan_en``.
