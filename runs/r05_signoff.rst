@@ -68,3 +68,15 @@ The changes between the runs:
 The DRC deck samples 144 of the 720 windows of 10 um; the rest of the die
 was not checked by it. The ``utilisation_pct`` figure (97.6%) divides by the
 rows' area, as in r04.
+
+The own checks ran on the same database: ``make checks`` (SLVT 0.89%, 95.3%
+of flip-flops gated and none on a lane root gate alone, 51.97% at the
+floorplan, scan shift through all 16 chains, four-state clean on the RTL and
+the netlist) and ``make power``::
+
+   PASS power: two passes 27.800 mW, one pass 15.850 mW (57.0%, limit 60%),
+   idle 2.519 mW (9.1%, limit 15%); standard cells at TT, parasitics extracted
+
+The power figures come from zero-delay netlist simulation, so glitches are
+not counted, and the SRAMs' share is left out of the ratios. The one-pass
+margin is thin: 57.0% against 60%.
