@@ -360,10 +360,14 @@ cycles, when input beats arrive in every cycle, which is 20% of cycles. A lane
 uses at most one LLR a cycle, so it reads a word at most once in forty
 cycles, which is 20% of cycles for eight lanes and 22.5% for nine. The port is
 therefore busy in at most 40% of cycles at 8 lanes and 42.5% at 9, under 45%.
-A read request waits at most for one write and the reads of the seven other
-lanes, eight cycles, and its data is captured two cycles later. Each lane's
-buffer in the stager must therefore ask for its next word while it still
-holds at least ten cycles of LLRs, so that this wait never stalls a lane.
+A read request waits at most for the reads of the seven other lanes and the
+writes that come meanwhile. Writes come at element 4 of each word and with a
+block's last beat, so they can fall 4 and then 5 cycles apart, and three of
+them can meet a wait of seven reads. The longest wait is therefore ten
+cycles, and the data reaches the lane's buffer four cycles after the grant.
+Each lane's buffer in the stager must therefore ask for its next word while
+it still holds at least fourteen cycles of LLRs, so that this wait never
+stalls a lane.
 
 Metric store port. The metric store's SRAM reads on every even step and
 writes on every odd step while both passes run (section "Lane pipeline").
@@ -401,12 +405,11 @@ block that no lane can take waits in its slot, and when no slot is free
 ``llr_ready`` falls at the next block boundary.
 
 Stager port. A write has priority at the SRAM port, and lane reads go round
-robin. Each lane's read-ahead buffer holds 60 LLRs and asks for its next
-word once 20 or fewer are left. Over 120 sustained blocks a read waited at
-most 8 cycles for the port, and the buffer still held 9 LLRs when the word
-landed. A slot is taken, lowest free first, with a block's first beat, and
-freed when the read of its last word is granted. The queue of complete blocks
-holds ``LANES`` entries.
+robin from the lane after the last one granted. Each lane's read-ahead buffer
+holds 60 LLRs and asks for its next word once 20 or fewer are left, six more
+than the longest wait needs (port load, section "Memories"). A slot is taken,
+lowest free first, with a block's first beat, and freed when the read of its
+last word is granted. The queue of complete blocks holds ``LANES`` entries.
 
 Start from idle. A running lane takes a second block before a higher lane
 takes its first, so a stream that starts from idle fills the lanes in pairs.
@@ -833,6 +836,18 @@ ratios, and the utilization with the floorplan's other settings). Each of
 these is shown to fail once on a bad input, and a check that cannot run
 fails.
 
+Two rules act only inside the block, so the testbench, which sees the ports
+alone, cannot hold the design to them. A white-box check on the RTL holds
+every grant at the stager's SRAM port to the round-robin order and every
+read request to the ten-cycle wait of section "Memories", and holds
+the chip enable of all nine macros low from the fifth ``core_clk`` edge of
+each core reset until it ends. It runs about 100,000 cycles with sixteen
+core resets in mid-traffic and fails unless every lane has won a contested
+grant and some reset came after all nine memories were written. Its
+companion target runs it on copies of the RTL with the round-robin turn of
+one lane lost and with a metric store's enable set by reset, and requires it
+to fail on both.
+
 .. list-table::
    :header-rows: 1
 
@@ -848,6 +863,8 @@ fails.
      - ``make scan-shift``
    * - four-state reset check, RTL and netlist
      - ``make four-state``
+   * - stager port order and wait, macros in reset, RTL only
+     - ``make port-rules``, and ``make port-rules-mutants`` on faulty copies
    * - standard-cell power of the three loads and their ratios
      - ``make power``
 

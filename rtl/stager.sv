@@ -473,7 +473,7 @@ module stager #(
     assign lane_phase[l] = phase;
 
     // A word is requested once 20 entries or fewer are left, which covers the
-    // longest wait for the port (seven other lanes and two writes) and the
+    // longest wait for the port (seven other lanes and three writes) and the
     // four cycles from grant to buffer.
     always_ff @(posedge clk) begin
       if (rst) begin
