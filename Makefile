@@ -56,7 +56,7 @@ early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/sed.toml --early $(FLOW_OUT)/4_place.def --out build/signoff-early
 
 # what CI runs on every landing
-ci: model ci-signoff place check-floorplan ci-equivalence early
+ci: model ci-signoff port-rules port-rules-mutants place check-floorplan ci-equivalence early
 
 model:
 	cd model && python3 check_model.py 120
@@ -126,11 +126,11 @@ CHECK_THREADS ?= 4
 CHECK_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 CHECK_RUN = SIM_RUN='$(SIM_RUN)' CHECK_SIM='$(CHECK_SIM)' THREADS=$(THREADS)
 CELL_LIBS = $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
-CHECK_TARGETS = check-slvt check-gating check-utilization scan-shift four-state power
+CHECK_TARGETS = check-slvt check-gating check-utilization scan-shift four-state port-rules port-rules-mutants power
 
 .PHONY: checks $(CHECK_TARGETS)
 
-checks: check-slvt check-gating check-utilization scan-shift four-state
+checks: check-slvt check-gating check-utilization scan-shift four-state port-rules
 
 $(CHECK_TARGETS) $(CHECK_OUT)/cells.v: THREADS = $(CHECK_THREADS)
 
@@ -158,6 +158,14 @@ scan-shift: $(CHECK_OUT)/cells.v
 
 four-state: $(CHECK_OUT)/cells.v
 	$(CHECK_RUN) scripts/four_state.sh $(CHECK_NETLIST) $< $(CHECK_OUT)/four-state $(DESIGN_FILES)
+
+# round robin and wait at the stager port, and the memories in reset; RTL only
+port-rules:
+	$(CHECK_RUN) scripts/port_rules.sh $(CHECK_OUT)/port-rules $(DESIGN_FILES)
+
+# the same check on copies of the RTL with known faults, outside CI
+port-rules-mutants:
+	$(CHECK_RUN) scripts/port_rules_mutants.sh $(CHECK_OUT)/port-rules-mutants $(DESIGN_FILES)
 
 power: $(CHECK_OUT)/cells.v
 	$(CHECK_RUN) scripts/power.sh $(CHECK_NETLIST) $(CHECK_DEF) '$(CHECK_SPEF)' $< $(CHECK_OUT)/power $(CHECK_BENCH)
