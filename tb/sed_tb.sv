@@ -30,6 +30,8 @@ module sed_tb;
   localparam int MAX_FAILURES = 20;
   localparam int CASE_LIMIT = 16;
   localparam int DONE_LIMIT = 4096;
+  localparam int BURST_LIMIT = 24;
+  localparam int HOLD_WAIT = 400;
 
   // counter reads may trail the ports by a few core cycles
   localparam int COUNT_SLACK = 8;
@@ -42,10 +44,15 @@ module sed_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
+  localparam int READY_HOLD = 3;
 
   localparam int MASTER_IDLE = 0;
   localparam int MASTER_SETUP = 1;
   localparam int MASTER_ACCESS = 2;
+
+  localparam int BURST_VALUE = 0;
+  localparam int BURST_COUNT = 1;
+  localparam int BURST_COUNT_EXACT = 2;
 
   localparam int KIND_RANDOM = 0;
   localparam int KIND_HIGH = 1;
@@ -159,6 +166,7 @@ module sed_tb;
   int ready_burst;
   int ready_run;
   bit ready_value;
+  int hold_index;
 
   // core side model
   longint core_cycle;
@@ -234,6 +242,26 @@ module sed_tb;
   bit transfer_saw_core_reset;
   bit transfer_length_check;
   int apb_transfers;
+
+  // back-to-back transfers, each set up at the edge that ends the one before
+  int burst_size;
+  bit burst_running;
+  int burst_issued;
+  int burst_ended;
+  int burst_gaps;
+  bit burst_write[BURST_LIMIT];
+  logic [11:0] burst_address[BURST_LIMIT];
+  logic [31:0] burst_wdata[BURST_LIMIT];
+  int burst_check[BURST_LIMIT];
+  logic [31:0] burst_want[BURST_LIMIT];
+  logic [31:0] burst_mask[BURST_LIMIT];
+  bit burst_error[BURST_LIMIT];
+  int burst_which[BURST_LIMIT];
+  logic [31:0] burst_rdata[BURST_LIMIT];
+  bit burst_slverr[BURST_LIMIT];
+  int burst_cycles[BURST_LIMIT];
+  int unsigned burst_lowest[BURST_LIMIT];
+  int unsigned burst_highest[BURST_LIMIT];
 
   // background transfers forked by the tests
   logic [31:0] background_rdata;
@@ -414,6 +442,13 @@ module sed_tb;
     case (ready_mode)
       READY_HIGH: ext_ready <= 1'b1;
       READY_LOW: ext_ready <= 1'b0;
+
+      // high until the beat before index hold_index moves, then low
+      READY_HOLD: begin
+        if (ext_valid === 1'b1 && ext_ready === 1'b1 && ext_index == 6'(hold_index + 1))
+          ready_value = 1'b0;
+        ext_ready <= ready_value;
+      end
       default: begin
         if (ready_run > 0) begin
           ready_run--;
@@ -695,6 +730,8 @@ module sed_tb;
     end
     if (master_state != MASTER_IDLE && bridge_sees_core_reset)
       transfer_saw_core_reset = 1'b1;
+    if (burst_running && burst_issued > 0 && apb_sel !== 1'b1)
+      burst_gaps++;
     if (!apb_rst_n || !core_rst_n)
       transfer_length_check = 1'b0;
 
@@ -723,10 +760,28 @@ module sed_tb;
           apb_enable <= 1'b0;
           master_state = MASTER_IDLE;
           apb_transfers++;
-          response_valid = 1'b1;
+          if (burst_running) begin
+            burst_rdata[burst_ended] = apb_rdata;
+            burst_slverr[burst_ended] = response_slverr;
+            burst_cycles[burst_ended] = access_edges;
+            burst_highest[burst_ended] = bench_count(burst_which[burst_ended]);
+            burst_ended++;
+          end
+
+          // the next transfer of a burst is set up below, at this same edge
+          if (burst_running && burst_issued < burst_size) begin
+            request_write = burst_write[burst_issued];
+            request_address = burst_address[burst_issued];
+            request_wdata = burst_wdata[burst_issued];
+            apb_request = 1'b1;
+          end else begin
+            burst_running = 1'b0;
+            response_valid = 1'b1;
+          end
         end else if (access_edges > APB_LIMIT) begin
           fail($sformatf("a transfer to %h did not end within %0d cycles", apb_addr, APB_LIMIT));
           dropped = 1'b1;
+          burst_running = 1'b0;
           apb_sel <= 1'b0;
           apb_enable <= 1'b0;
           master_state = MASTER_IDLE;
@@ -749,6 +804,10 @@ module sed_tb;
       transfer_saw_core_reset = 1'b0;
       if (request_write && request_address[11:2] == CTRL_ADDRESS[11:2] && request_wdata[0])
         enable_known_zero = 1'b0;
+      if (burst_running) begin
+        burst_lowest[burst_issued] = bench_count(burst_which[burst_issued]);
+        burst_issued++;
+      end
       master_state = MASTER_SETUP;
     end else if (master_state == MASTER_IDLE) begin
       apb_addr <= random_apb();
@@ -770,6 +829,7 @@ module sed_tb;
       // the master is reset with its domain and drops its transfer
       if (master_state != MASTER_IDLE) begin
         dropped = 1'b1;
+        burst_running = 1'b0;
         apb_sel <= 1'b0;
         apb_enable <= 1'b0;
         master_state = MASTER_IDLE;
@@ -839,6 +899,94 @@ module sed_tb;
     apb_access(1'b1, address, data, rdata, slverr, aborted);
     if (aborted || slverr !== error)
       fail($sformatf("write of %h to %h ended with apb_slverr %b, expected %b", data, address, slverr, error));
+  endtask
+
+  function automatic void add_transfer(bit write, logic [11:0] address, logic [31:0] data, int check,
+                                       logic [31:0] want, logic [31:0] mask, bit error, int which);
+    if (burst_size >= BURST_LIMIT) begin
+      fail($sformatf("bench: a burst holds at most %0d transfers", BURST_LIMIT));
+      return;
+    end
+    burst_write[burst_size] = write;
+    burst_address[burst_size] = address;
+    burst_wdata[burst_size] = data;
+    burst_check[burst_size] = check;
+    burst_want[burst_size] = want;
+    burst_mask[burst_size] = mask;
+    burst_error[burst_size] = error;
+    burst_which[burst_size] = which;
+    burst_size++;
+  endfunction
+
+  function automatic void add_read(logic [11:0] address, logic [31:0] want, logic [31:0] mask = 32'hFFFFFFFF);
+    add_transfer(1'b0, address, 32'h0, BURST_VALUE, want, mask, 1'b0, 0);
+  endfunction
+
+  function automatic void add_error_read(logic [11:0] address);
+    add_transfer(1'b0, address, 32'h0, BURST_VALUE, 32'h0, 32'hFFFFFFFF, 1'b1, 0);
+  endfunction
+
+  // a write's last cycle is outside a read's, so its apb_rdata is 0
+  function automatic void add_write(logic [11:0] address, logic [31:0] data, bit error);
+    add_transfer(1'b1, address, data, BURST_VALUE, 32'h0, 32'hFFFFFFFF, error, 0);
+  endfunction
+
+  function automatic void add_count_read(int which, bit exact);
+    add_transfer(1'b0, count_address(which), 32'h0, exact ? BURST_COUNT_EXACT : BURST_COUNT, 32'h0, 32'hFFFFFFFF, 1'b0, which);
+  endfunction
+
+  // the transfers added since the last burst, with apb_sel held high from the first setup phase to the last access
+  task automatic apb_burst();
+    int shortest;
+    int longest;
+    bit wrong;
+    while (apb_lock)
+      @(posedge apb_clk);
+    apb_lock = 1'b1;
+    burst_issued = 0;
+    burst_ended = 0;
+    burst_gaps = 0;
+    request_write = burst_write[0];
+    request_address = burst_address[0];
+    request_wdata = burst_wdata[0];
+    response_valid = 1'b0;
+    response_aborted = 1'b0;
+    burst_running = 1'b1;
+    apb_request = 1'b1;
+    wait (response_valid);
+    response_valid = 1'b0;
+    apb_lock = 1'b0;
+
+    if (burst_ended != burst_size)
+      fail($sformatf("a burst ended after %0d of its %0d transfers", burst_ended, burst_size));
+    if (burst_gaps != 0)
+      fail($sformatf("bench: a burst of %0d transfers had %0d cycles with apb_sel low", burst_size, burst_gaps));
+    shortest = APB_LIMIT;
+    longest = 0;
+    for (int n = 0; n < burst_ended; n++) begin
+      if (burst_cycles[n] < shortest)
+        shortest = burst_cycles[n];
+      if (burst_cycles[n] > longest)
+        longest = burst_cycles[n];
+      case (burst_check[n])
+        BURST_COUNT:
+          wrong = burst_slverr[n] || burst_rdata[n] + COUNT_SLACK < burst_lowest[n] || burst_rdata[n] > burst_highest[n];
+        BURST_COUNT_EXACT:
+          wrong = burst_slverr[n] || burst_rdata[n] != burst_highest[n];
+        default:
+          wrong = burst_slverr[n] !== burst_error[n] || (burst_rdata[n] & burst_mask[n]) !== (burst_want[n] & burst_mask[n]);
+      endcase
+      if (wrong && burst_check[n] == BURST_VALUE)
+        fail($sformatf("back-to-back transfer %0d of %0d, %s %h: apb_rdata %h and apb_slverr %b, expected %h under mask %h and %b",
+                       n, burst_size, burst_write[n] ? "write to" : "read of", burst_address[n], burst_rdata[n],
+                       burst_slverr[n], burst_want[n], burst_mask[n], burst_error[n]));
+      else if (wrong)
+        fail($sformatf("back-to-back transfer %0d of %0d, read of %s: %0d with apb_slverr %b, the bench counted %0d to %0d",
+                       n, burst_size, count_name(burst_which[n]), burst_rdata[n], burst_slverr[n], burst_lowest[n],
+                       burst_highest[n]));
+    end
+    $display("back-to-back burst of %0d transfers, access phases of %0d to %0d cycles", burst_size, shortest, longest);
+    burst_size = 0;
   endtask
 
   function automatic int unsigned bench_count(int which);
@@ -1419,6 +1567,12 @@ module sed_tb;
     expect_read(STATUS_ADDRESS, 32'h00000001);
     check_counts(1'b1);
 
+    // STATUS while only the output holds a block's last beats
+    status_with_output_held();
+
+    // transfers with no idle cycle between them
+    back_to_back();
+
     // transfers while the core is in reset
     set_ready_random(70, 2);
     for (int n = 0; n < 3; n++)
@@ -1450,6 +1604,101 @@ module sed_tb;
     void'(send_random_block());
     wait_quiet();
     check_counts(1'b0);
+  endtask
+
+  // a block's beats from hold_index down wait at the output while its lane finishes
+  task automatic status_with_output_held();
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int waited;
+    logic [7:0] tag;
+    for (int index = 4; index >= 0; index--) begin
+      wait_quiet();
+      hold_index = index;
+      ready_value = 1'b1;
+      ready_mode = READY_HOLD;
+      tag = send_random_block();
+      waited = 0;
+      while (ready_value && waited < 2 * LATENCY_LIMIT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (ready_value)
+        fail($sformatf("beat %0d of tag %0d did not move within %0d cycles", index + 1, tag, 2 * LATENCY_LIMIT));
+      wait_core(HOLD_WAIT);
+      if (ext_valid !== 1'b1 || ext_tag !== tag || ext_index !== 6'(index))
+        fail($sformatf("with ext_ready low after beat %0d of tag %0d, ext_valid %b, tag %0d and index %0d are offered",
+                       index + 1, tag, ext_valid, ext_tag, ext_index));
+      apb_access(1'b0, STATUS_ADDRESS, 32'h0, rdata, slverr, aborted);
+      if (slverr || aborted || rdata[1:0] !== 2'b11)
+        fail($sformatf("STATUS reads %h with apb_slverr %b while beats %0d to 0 of tag %0d wait at the output",
+                       rdata, slverr, index, tag));
+      $display("STATUS %h while beats %0d to 0 of tag %0d wait at the output", rdata, index, tag);
+
+      ready_mode = READY_HIGH;
+      wait_quiet();
+      wait_core(COUNT_SLACK);
+      expect_read(STATUS_ADDRESS, 32'h00000001);
+    end
+    check_counts(1'b1);
+  endtask
+
+  task automatic back_to_back();
+    // with the core idle, so every value is known
+    add_read(ID_ADDRESS, ID_VALUE);
+    add_write(CTRL_ADDRESS, 32'h0, 1'b0);
+    add_read(CTRL_ADDRESS, 32'h0);
+    add_count_read(BLOCKS_IN_COUNT, 1'b1);
+    add_write(12'h00C, 32'h1, 1'b1);
+    add_read(ID_ADDRESS, ID_VALUE);
+    add_read(STATUS_ADDRESS, 32'h0);
+    add_write(STATUS_ADDRESS, 32'hFFFFFFFF, 1'b0);
+    add_error_read(12'h024);
+    add_read(CTRL_ADDRESS, 32'h0);
+    add_write(CTRL_ADDRESS, 32'h3, 1'b0);
+    add_read(CTRL_ADDRESS, 32'h1);
+    add_read(BLOCKS_IN_ADDRESS, 32'h0);
+    add_read(OUTPUT_STALLS_ADDRESS, 32'h0);
+    add_write(ID_ADDRESS, 32'h0, 1'b0);
+    add_read(12'h003, ID_VALUE);
+    add_read(STATUS_ADDRESS, 32'h1);
+    add_write(12'hFFC, 32'h0, 1'b1);
+    add_error_read(12'h800);
+    add_read(BLOCKS_OUT_ADDRESS, 32'h0);
+    apb_burst();
+    clear_counts();
+    check_counts(1'b1);
+
+    // with blocks flowing and the output stalling
+    set_ready_random(70, 2);
+    for (int n = 0; n < 8; n++)
+      void'(send_random_block());
+    wait_core(300);
+    add_count_read(BLOCKS_IN_COUNT, 1'b0);
+    add_read(ID_ADDRESS, ID_VALUE);
+    add_write(CTRL_ADDRESS, 32'h1, 1'b0);
+    add_read(CTRL_ADDRESS, 32'h1);
+    add_read(STATUS_ADDRESS, 32'h1, 32'h1);
+    add_error_read(12'h040);
+    add_write(12'h404, 32'h2, 1'b1);
+    add_count_read(BLOCKS_OUT_COUNT, 1'b0);
+    add_write(CTRL_ADDRESS, 32'h0, 1'b0);
+    add_read(CTRL_ADDRESS, 32'h0);
+    add_count_read(FRAME_ERRORS_COUNT, 1'b0);
+    add_write(CTRL_ADDRESS, 32'h1, 1'b0);
+    add_read(CTRL_ADDRESS, 32'h1);
+    add_count_read(INPUT_STALLS_COUNT, 1'b0);
+    add_count_read(OUTPUT_STALLS_COUNT, 1'b0);
+    add_write(BLOCKS_IN_ADDRESS, 32'hFFFFFFFF, 1'b0);
+    add_count_read(BLOCKS_IN_COUNT, 1'b0);
+    add_read(ID_ADDRESS, ID_VALUE);
+    add_error_read(12'h00C);
+    add_count_read(OUTPUT_STALLS_COUNT, 1'b0);
+    apb_burst();
+    ready_mode = READY_HIGH;
+    wait_quiet();
+    check_counts(1'b1);
   endtask
 
   // one core reset during an APB transfer, with traffic running
@@ -1728,6 +1977,7 @@ module sed_tb;
     ready_burst = 1;
     ready_run = 0;
     ready_value = 1'b1;
+    hold_index = 0;
 
     core_cycle = 0;
     core_sync_first = 1'b1;
@@ -1780,6 +2030,11 @@ module sed_tb;
     transfer_saw_core_reset = 1'b0;
     transfer_length_check = 1'b0;
     apb_transfers = 0;
+    burst_size = 0;
+    burst_running = 1'b0;
+    burst_issued = 0;
+    burst_ended = 0;
+    burst_gaps = 0;
     background_rdata = 32'h0;
     background_slverr = 1'b0;
     background_aborted = 1'b0;
