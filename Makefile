@@ -119,7 +119,8 @@ CHECK_VIEW ?= final
 CHECK_NETLIST ?= $(FLOW_OUT)/$(CHECK_VIEW).v
 CHECK_DB ?= $(FLOW_OUT)/$(CHECK_VIEW).odb
 CHECK_DEF ?= $(FLOW_OUT)/$(CHECK_VIEW).def
-CHECK_SPEF ?= $(wildcard $(FLOW_OUT)/$(CHECK_VIEW).spef)
+# the final stage adds fill and keeps the routed parasitics
+CHECK_SPEF ?= $(wildcard $(FLOW_OUT)/$(if $(filter final,$(CHECK_VIEW)),7_route,$(CHECK_VIEW)).spef)
 CHECK_FLOORPLAN_DB ?= $(FLOW_OUT)/1_floorplan.odb
 CHECK_OUT ?= build/checks
 CHECK_THREADS ?= 4
