@@ -839,14 +839,17 @@ fails.
 Two rules act only inside the block, so the testbench, which sees the ports
 alone, cannot hold the design to them. A white-box check on the RTL holds
 every grant at the stager's SRAM port to the round-robin order and every
-read request to the ten-cycle wait of section "Memories", and holds
+read request to the ten-cycle wait of section "Memories", holds
 the chip enable of all nine macros low from the fifth ``core_clk`` edge of
-each core reset until it ends. It runs about 100,000 cycles with sixteen
+each core reset until it ends, and requires the gather's busy flag in the
+cycle after every beat that it offers. That flag is part of ``STATUS.BUSY``
+but never shows there, because a lane stays busy until its beats have left
+the port. It runs about 100,000 cycles with sixteen
 core resets in mid-traffic and fails unless every lane has won a contested
 grant and some reset came after all nine memories were written. Its
 companion target runs it on copies of the RTL with the round-robin turn of
-one lane lost and with a metric store's enable set by reset, and requires it
-to fail on both.
+one lane lost, with a metric store's enable set by reset and with the
+gather's busy flag stuck low, and requires it to fail on each.
 
 .. list-table::
    :header-rows: 1

@@ -32,6 +32,6 @@ elif [ $code -ne 0 ] && [[ "$verdict" == PASS* ]]; then
 elif [ -z "$verdict" ]; then
   verdict="FAIL port-rules: the simulation ended with code $code and no verdict; see $log"
 fi
-grep -E 'memory enabled|was due|waited|never won|at once$|resets checked$|no reset came' "$log" | head -n 5 || true
+grep -E 'memory enabled|was due|not busy|waited|never won|at once$|resets checked$|no reset came' "$log" | head -n 5 || true
 echo "$verdict ($seconds s)"
 [[ "$verdict" == PASS* ]]

@@ -8,7 +8,7 @@ rtl=("$@")
 failed=0
 
 # NAME FILE EXPECT SED_EXPRESSION, where EXPECT is the verdict that the check
-# must give on the copy, or "either" for a control
+# must give on the copy
 mutant() {
   local name=$1 file=$2 expect=$3 expression=$4
   local copy="$out/$name"
@@ -38,8 +38,6 @@ mutant() {
   case "$expect:${result%% *}" in
     PASS:PASS | FAIL:FAIL)
       echo "PASS port-rules mutant $name: the check gave $expect as it must" ;;
-    either:*)
-      echo "PASS port-rules mutant $name: the check gave ${result%% *}, which this control leaves open" ;;
     *)
       echo "FAIL port-rules mutant $name: the check gave ${result%% *} where $expect was needed"
       failed=$((failed + 1)) ;;
@@ -51,7 +49,7 @@ mutant reset-enable rtl/metric_store.sv FAIL \
   "s/^\(      enable <= \)1'b0;/\11'b1;/"
 mutant lane-three-turn rtl/stager.sv FAIL \
   "s/^\(  assign requests_after = \)read_request & after_last;/\1(read_request \& ~LANES'(8)) \& after_last;/"
-mutant gather-busy rtl/gather.sv either \
+mutant gather-busy rtl/gather.sv FAIL \
   "s/^\(      busy <= \)(|lane_active) || out_valid || skid_valid;/\11'b0;/"
 
 [ $failed -eq 0 ]

@@ -78,6 +78,7 @@ module port_rules_tb;
   logic [LANES-1:0]    read_grant;
   logic                write_now;
   logic                core_reset;
+  logic                gather_busy;
   logic [MEMORIES-1:0] memory_enable;
   logic [MEMORIES-1:0] memory_write;
 
@@ -85,6 +86,7 @@ module port_rules_tb;
   assign read_grant = dut.u_stager.read_grant;
   assign write_now = dut.u_stager.write_now;
   assign core_reset = dut.u_stager.rst;
+  assign gather_busy = dut.u_gather.busy;
   assign memory_enable[LANES] = dut.u_stager.u_sram.u_macro.ce_in;
   assign memory_write[LANES] = dut.u_stager.u_sram.u_macro.we_in;
 
@@ -249,6 +251,24 @@ module port_rules_tb;
     end
   end
 
+  // The lanes stay busy until their beats have left the port, so STATUS
+  // never shows the gather's own busy term. It must follow ext_valid.
+  bit offered;
+  int busy_checked;
+
+  always @(posedge core_clk) begin
+    if (core_reset !== 1'b0) begin
+      offered = 1'b0;
+    end else begin
+      if (offered) begin
+        busy_checked++;
+        if (gather_busy !== 1'b1)
+          breach("the gather is not busy in the cycle after it offered a beat");
+      end
+      offered = ext_valid === 1'b1;
+    end
+  end
+
   // memories disabled while the core is held in reset
   int edges_since_fall;
   int edges_since_rise;
@@ -358,6 +378,8 @@ module port_rules_tb;
     resets_breached = 0;
     breached = 1'b0;
     cycles = 0;
+    offered = 1'b0;
+    busy_checked = 0;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     llr_valid = 1'b0;
@@ -402,15 +424,19 @@ module port_rules_tb;
       $display("%0d of %0d resets checked", resets_checked, RESETS + 1);
       shortfalls++;
     end
+    if (busy_checked == 0) begin
+      $display("the gather never offered a beat");
+      shortfalls++;
+    end
     if (resets_after_writes == 0) begin
       $display("no reset came after all %0d memories had been written (written before some reset: %b)",
                MEMORIES, written_before_reset);
       shortfalls++;
     end
 
-    figures = $sformatf("%0d grants checked, %0d contested, at most %0d requests at once, fewest contests won by a lane %0d, longest wait %0d cycles (limit %0d), %0d resets checked over %0d held edges, %0d after all %0d memories were written, %0d blocks in and %0d out in %0d cycles",
+    figures = $sformatf("%0d grants checked, %0d contested, at most %0d requests at once, fewest contests won by a lane %0d, longest wait %0d cycles (limit %0d), gather busy after %0d offered beats, %0d resets checked over %0d held edges, %0d after all %0d memories were written, %0d blocks in and %0d out in %0d cycles",
                         grants, contested, most_requests, fewest_won, longest_wait, WAIT_LIMIT,
-                        resets_checked, held_edges, resets_after_writes, MEMORIES, blocks_sent, blocks_out, cycles);
+                        busy_checked, resets_checked, held_edges, resets_after_writes, MEMORIES, blocks_sent, blocks_out, cycles);
     if (breaches == 0 && shortfalls == 0)
       $display("PASS port-rules: %s", figures);
     else
