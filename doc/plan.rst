@@ -799,8 +799,11 @@ interface document. It has exactly these runs.
      - every value, and the last beat within 1,200 cycles
    * - ``+test=stalls +seed=1``
      - random ``ext_ready``, so that stalls fall in every phase of the
-       metric store's read and write pair
-     - every value
+       metric store's read and write pair, then three rounds of
+       ``ext_ready`` held low while 40 blocks are offered, released at once,
+       at random and only while input waits
+     - every value; ``llr_ready`` falls only at a block boundary, after 24
+       blocks, and every block leaves exactly once
    * - ``+test=framing``
      - blocks with ``llr_last`` early, late and missing, between valid blocks
      - ``FRAME_ERRORS`` and ``BLOCKS_IN``, and only valid blocks decoded

@@ -32,6 +32,13 @@ module sed_tb;
   localparam int DONE_LIMIT = 4096;
   localparam int BURST_LIMIT = 24;
   localparam int HOLD_WAIT = 400;
+  localparam int LANES = int'(ID_VALUE[15:8]);
+
+
+  // two lane periods with no beat taken, so no lane can still free a slot
+  localparam int FULL_WAIT = 2 * PERIOD_STEPS;
+  localparam int FILL_LIMIT = 8000;
+  localparam int EXTRA_BLOCKS = 16;
 
   // counter reads may trail the ports by a few core cycles
   localparam int COUNT_SLACK = 8;
@@ -45,6 +52,7 @@ module sed_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_HOLD = 3;
+  localparam int READY_INPUT = 4;
 
   localparam int MASTER_IDLE = 0;
   localparam int MASTER_SETUP = 1;
@@ -442,6 +450,9 @@ module sed_tb;
     case (ready_mode)
       READY_HIGH: ext_ready <= 1'b1;
       READY_LOW: ext_ready <= 1'b0;
+
+      // high only in cycles after an offered LLR beat waited
+      READY_INPUT: ext_ready <= llr_valid === 1'b1 && llr_ready !== 1'b1;
 
       // high until the beat before index hold_index moves, then low
       READY_HOLD: begin
@@ -1336,6 +1347,75 @@ module sed_tb;
     ready_mode = READY_HIGH;
     wait_quiet();
     check_counts(1'b1);
+    backpressure();
+  endtask
+
+  // the output held until every block store is full, then released in three ways
+  task automatic backpressure();
+    int unsigned first_in;
+    int first_checked;
+    int first_done;
+    int depth;
+    int waited;
+    int low_run;
+    int blocks;
+    logic [31:0] all_busy;
+    all_busy = 32'(((1 << LANES) - 1) << 16) | 32'h3;
+    blocks = 3 * LANES + EXTRA_BLOCKS;
+    for (int way = 0; way < 3; way++) begin
+      wait_quiet();
+      input_mode = INPUT_FULL;
+      ready_mode = READY_LOW;
+      first_in = count_blocks_in;
+      first_checked = blocks_checked;
+      first_done = done_count;
+      for (int n = 0; n < blocks; n++)
+        void'(send_random_block());
+
+      // fill until llr_ready stays low with a beat offered
+      waited = 0;
+      low_run = 0;
+      while (low_run < FULL_WAIT && waited < FILL_LIMIT) begin
+        @(posedge core_clk);
+        #0.1;
+        waited++;
+        if (llr_valid === 1'b1 && llr_ready !== 1'b1)
+          low_run++;
+        else
+          low_run = 0;
+      end
+      depth = int'(count_blocks_in - first_in);
+      $display("backpressure %0d: %0d blocks taken before llr_ready stayed low, %0d cycles after the first offer",
+               way, depth, waited - low_run);
+      if (low_run < FULL_WAIT)
+        fail($sformatf("with ext_ready low, llr_ready did not stay low for %0d cycles within %0d cycles", FULL_WAIT, FILL_LIMIT));
+      if (frame_count != 0 || frame_skip)
+        fail($sformatf("llr_ready stayed low within a block, after beat %0d of tag %0d", frame_count, frame_tag));
+
+      // two block slots a lane, and the block in each lane's backward pass
+      if (depth != 3 * LANES)
+        fail($sformatf("%0d blocks taken with the output held, where %0d lanes take %0d", depth, LANES, 3 * LANES));
+      expect_read(STATUS_ADDRESS, all_busy);
+      check_counts(1'b1, 1'b0);
+
+      // blocks complete while others wait and lanes are freed one at a time
+      case (way)
+        0: ready_mode = READY_HIGH;
+        1: set_ready_random(30, 4);
+        default: ready_mode = READY_INPUT;
+      endcase
+      wait_sent();
+      if (way == 2)
+        ready_mode = READY_HIGH;
+      wait_quiet();
+      ready_mode = READY_HIGH;
+
+      // every block out exactly once
+      if (count_blocks_in - first_in != blocks || blocks_checked - first_checked != blocks || done_count - first_done != blocks)
+        fail($sformatf("backpressure %0d: %0d blocks offered, %0d taken, %0d out", way, blocks,
+                       count_blocks_in - first_in, blocks_checked - first_checked));
+      check_counts(1'b1);
+    end
   endtask
 
   task automatic test_framing();
@@ -2084,6 +2164,8 @@ module sed_tb;
     if (longest_latency > 0)
       $display("longest latency from an idle decoder: %0d cycles", longest_latency);
     $display("longest stretch of llr_ready low within a block: %0d cycles", longest_input_stall);
+    if (longest_input_stall > 0)
+      fail($sformatf("llr_ready went low for %0d cycles within a block", longest_input_stall));
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0)
       $display("BENCH PASS");
