@@ -216,9 +216,9 @@ discarded, and the next block is decoded.
 ``llr_ready`` is low while the core domain is in reset, and at a block
 boundary while the control register's ``ENABLE`` is 0 or no block store is
 free in the input stager. Within a block it stays high outside reset. A valid
-block is decoded once all of its beats are in. Each block goes to the lowest-
-numbered lane that can start it at its next period boundary (the plan, section
-"Lane pipeline").
+block is decoded once all of its beats are in. Each block goes to the
+lowest-numbered lane that can start it at its next period boundary (the plan,
+section "Lane pipeline").
 
 Extrinsic output
 ----------------
