@@ -814,7 +814,9 @@ interface document. It has exactly these runs.
        after each gap
    * - ``+test=apb``
      - every register, unused addresses, writes to read-only registers,
-       ``CLEAR`` while counting, ``ENABLE`` within a block
+       ``CLEAR`` while counting, ``ENABLE`` within a block, ``STATUS`` while
+       a block's last beats wait at the output, and bursts of transfers with
+       no idle cycle between them, with the core idle and with blocks flowing
      - values and responses
    * - ``+test=resets +seed=2``
      - each reset alone and both together, at the minimum length, in
