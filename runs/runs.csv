@@ -2,5 +2,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 r01_synth,2026-12-22,2c27139,synthesis,+2.1 (estimate),0,,,,53220,33579,first synthesis at SS; LANES kept at 8
 r02_place,2026-12-22,2c27139,global route,-118.6,-132.8,,0,,54487,,test_mode paths timed as functional; register paths +5.4 ps
 r03_cts_trials,2026-12-23,3c6c95d,detailed route,+96 (sign-off),0,-257 to +8,0,0,64259,11318,SRAM clock pins off the tree with their own buffers; see r03_clock_tree.rst
-r04_signoff,2026-12-23,3c6c95d,sign-off,+123.6,0,+7.8 func FF; -124 shift SS,0,995 (grid vias),64258,11317,first whole sign-off: FAIL on shift hold, grid DRC, one bench run on netlists
+r04_signoff,2026-12-23,3c6c95d,sign-off,+123.6,0,+7.8 func FF; -124 shift SS,0,995 (grid vias),64258,11317,"first whole sign-off: FAIL on shift hold, grid DRC, one bench run on netlists"
 r05_signoff,2026-12-23,3bffa3d,sign-off,+109.5,0,+11.1 (FF),0,0,65254,11391,whole sign-off: SIGNOFF PASS after the shift-hold and grid fixes
+r07_mutant_tests,2026-12-23,392ce7a,bench and own checks,,,,,,,,"mutants 27 of 30 after the backpressure rounds; port-rules check for the three port-invisible survivors; stager wait bound corrected to ten cycles"
+r08_signoff,2026-12-23,05dd8ce,sign-off,+109.5,0,+11.1 (FF),0,0,65254,11391,"whole sign-off: SIGNOFF PASS, lock included; mutants 27 of 30"
