@@ -67,6 +67,10 @@ the netlist, port rules passing) and ``make power``::
    idle 2.519 mW (9.1%, limit 15%); standard cells at TT, parasitics
    extracted, 7_route.spef
 
-As in r05, the DRC deck samples 144 of the 720 windows of 10 um and the rest
-of the die was not checked by it, and ``utilisation_pct`` (97.6%) divides by
-the rows' area.
+As in r05, the DRC deck samples 144 of the 720 windows of 10 um, and
+``utilisation_pct`` (97.6%) divides by the rows' area. Two more draws of the
+deck on the same GDS, ``signoff run signoff/sed.toml --only drc --seed 2``
+and ``--seed 3``, each passed with no marker beyond a stock block's (13
+rules that stock blocks break too, about 101,000 markers each). The draws
+may overlap, and the report does not say which windows each one took, so
+some of the die may still be unchecked.
