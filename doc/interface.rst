@@ -175,8 +175,8 @@ edge of ``core_clk`` at which valid and ready are both high. Once the block
 raises ``ext_valid`` it holds ``ext_valid``, ``ext_data``, ``ext_tag``,
 ``ext_index`` and ``ext_last`` until the beat moves. The detector is expected
 to do the same on the input, but the block does not depend on it. Neither
-ready depends on the valid of the same cycle, and no combinational path runs
-between any two ports.
+ready depends on the valid of the same cycle, and in functional mode no
+combinational path runs between any two ports.
 
 LLR values
 ----------
@@ -323,7 +323,12 @@ Resets
 Each reset pin is synchronized by two flip-flops of its own domain, for both
 assertion and release, so the reset acts at clock edges only. The clocks must
 run while a reset is asserted. In test mode (``test_mode`` high) the pins
-drive the resets directly.
+drive the resets directly: a reset takes effect as its pin falls and ends as
+it rises, and the ports that a reset holds low (``llr_ready``, ``ext_valid``,
+``apb_ready``) follow the pin without a clock edge. ``test_mode`` may change
+only while both reset pins have been high for at least two cycles of each
+clock. Apart from the resets, the block decodes in test mode with
+``scan_en`` low as it does in functional mode.
 
 .. list-table::
    :header-rows: 1

@@ -809,7 +809,8 @@ interface document. It has exactly these runs.
      - ``FRAME_ERRORS`` and ``BLOCKS_IN``, and only valid blocks decoded
    * - ``+test=drain``
      - short bursts with idle gaps longer than a lane's gate takes to close,
-       and a stream that ends
+       a stream that ends, and 40 blocks on lane 0 each completing one cycle
+       later in its period than the last
      - every block leaves within the stated latency, and throughput recovers
        after each gap
    * - ``+test=apb``
@@ -821,7 +822,8 @@ interface document. It has exactly these runs.
    * - ``+test=resets +seed=2``
      - each reset alone and both together, at the minimum length, in
        mid-traffic and in each cycle of an APB transfer's crossing, with an
-       access in the first cycle after each reset ends
+       access in the first cycle after each reset ends, then each again in
+       test mode
      - no transfer after a reset takes effect, the first block after a core
        reset decoded, responses as specified
    * - ``+test=random +seed=3``

@@ -97,8 +97,31 @@ the RTL and on both netlists. An earlier, uncommitted attempt at this case
 had reported an idle cycle on the netlists. That came from its own master
 model, and the case was written again.
 
+Coverage holes
+--------------
+
+Coverage stood at 99.3% of lines and 99.0% of branches, short of two
+branches: the stager's for a block assigned to a lane in the cycle in which
+the read of that lane's previous block's last word is granted, and the
+test-mode branch of the reset synchronizer. ``+test=drain`` now sends 40
+blocks to lane 0, each completing 521 cycles after the one before against
+the lane's 520-cycle period, so the assignment sweeps one cycle at a time
+across the last read; the branch fires at blocks 21 and 22. ``+test=resets
++seed=2`` now repeats each reset in test mode and checks that the ports a
+reset holds low follow the pin at once. Sign-off's coverage check then read
+100% of 581 lines and 203 branches, with gatesim passing on both netlists
+and mutants at 27 of 30. On scratch copies of the RTL, the resets run failed
+with ``test_mode`` ignored in the synchronizer, and the drain run failed
+with a wrong address loaded in the stager's branch. The interface now states
+what test mode does to the resets, which it had left open.
+
+The bench's coverage build sits close to a limit of the C++ compiler: the
+testbench's main process compiles into one function with about 32,100
+generated helpers, and one version with 34,300 stopped with a duplicate
+symbol. The limit seems to lie near 32,768, so the next larger addition to
+the bench may break the coverage build unless the tests are split into
+processes of their own.
+
 Left open: the port-rules check runs on the RTL only, with one seed, and
-covers only core resets (the APB side idle). Coverage still misses the
-stager's branch for a block assigned to a lane in the cycle in which its
-previous block's last read is granted, and the test-mode branch of the reset
-synchronizer. The backpressure rounds start from an idle decoder.
+covers only core resets (the APB side idle). The backpressure rounds start
+from an idle decoder.

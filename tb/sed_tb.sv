@@ -40,6 +40,10 @@ module sed_tb;
   localparam int FILL_LIMIT = 8000;
   localparam int EXTRA_BLOCKS = 16;
 
+  // blocks that follow one another on lane 0, and the gap before the second
+  localparam int SWEEP_BLOCKS = 40;
+  localparam int SWEEP_GAP = 374;
+
   // counter reads may trail the ports by a few core cycles
   localparam int COUNT_SLACK = 8;
 
@@ -146,6 +150,7 @@ module sed_tb;
   real core_low;
   real last_core_rise;
   real last_apb_rise;
+  real last_pin_change;
 
   // failures
   int failures;
@@ -496,13 +501,18 @@ module sed_tb;
     end
   end
 
+  // in test mode the outputs may also follow a reset pin at once
+  function automatic bit pin_driven();
+    return test_mode === 1'b1 && $realtime == last_pin_change;
+  endfunction
+
   always @(llr_ready or ext_valid or ext_data or ext_tag or ext_index or ext_last) begin
-    if (core_judging && $realtime != last_core_rise)
+    if (core_judging && $realtime != last_core_rise && !pin_driven())
       fail("a core-side output changed away from a rising edge of core_clk");
   end
 
   always @(apb_ready or apb_slverr or apb_rdata) begin
-    if (apb_judging && $realtime != last_apb_rise)
+    if (apb_judging && $realtime != last_apb_rise && !pin_driven())
       fail("an APB output changed away from a rising edge of apb_clk");
   end
 
@@ -654,12 +664,23 @@ module sed_tb;
     core_cycle++;
     taken = llr_valid === 1'b1 && llr_ready === 1'b1;
     moved = ext_valid === 1'b1 && ext_ready === 1'b1;
+
+    // in test mode the pin drives the reset directly
+    if (test_mode === 1'b1 && core_rst_n === 1'b0 && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_resets++;
+      drop_everything();
+    end else if (test_mode === 1'b1 && core_rst_n === 1'b1 && core_in_reset) begin
+      core_in_reset = 1'b0;
+    end
     if (core_judging) begin
       if ($isunknown(llr_ready) || $isunknown(ext_valid))
         fail($sformatf("llr_ready %b or ext_valid %b unknown", llr_ready, ext_valid));
       if (ext_valid === 1'b1 && $isunknown({ext_data, ext_tag, ext_index, ext_last}))
         fail("an extrinsic beat is offered with unknown bits");
       if (core_in_reset) begin
+        if (llr_ready !== 1'b0 || ext_valid !== 1'b0)
+          fail($sformatf("llr_ready %b and ext_valid %b while the core is in reset", llr_ready, ext_valid));
         if (taken)
           fail("an LLR beat was taken while the core was in reset");
         if (moved)
@@ -708,12 +729,12 @@ module sed_tb;
     // two flip-flops of the core clock, as the interface specifies
     core_sync_second = core_sync_first;
     core_sync_first = core_rst_n;
-    if (!core_sync_second && !core_in_reset) begin
+    if (test_mode !== 1'b1 && !core_sync_second && !core_in_reset) begin
       core_in_reset = 1'b1;
       core_judging = 1'b1;
       core_resets++;
       drop_everything();
-    end else if (core_sync_second && core_in_reset) begin
+    end else if (test_mode !== 1'b1 && core_sync_second && core_in_reset) begin
       core_in_reset = 1'b0;
     end
   end
@@ -723,9 +744,18 @@ module sed_tb;
   always @(posedge apb_clk) begin : apb_side
     bit completed;
     bit apb_effect;
+    bit direct_effect;
     bit dropped;
     dropped = 1'b0;
     completed = apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready === 1'b1;
+
+    // in test mode both views follow the pins directly
+    direct_effect = 1'b0;
+    if (test_mode === 1'b1) begin
+      direct_effect = apb_rst_n === 1'b0 && !apb_in_reset;
+      apb_in_reset = apb_rst_n === 1'b0;
+      bridge_sees_core_reset = core_rst_n === 1'b0;
+    end
 
     if (apb_judging) begin
       if ($isunknown(apb_ready))
@@ -831,9 +861,13 @@ module sed_tb;
     apb_sync_first = apb_rst_n;
     bridge_sync_second = bridge_sync_first;
     bridge_sync_first = core_rst_n;
-    apb_effect = !apb_sync_second && !apb_in_reset;
-    apb_in_reset = !apb_sync_second;
-    bridge_sees_core_reset = !bridge_sync_second;
+    if (test_mode === 1'b1) begin
+      apb_effect = direct_effect;
+    end else begin
+      apb_effect = !apb_sync_second && !apb_in_reset;
+      apb_in_reset = !apb_sync_second;
+      bridge_sees_core_reset = !bridge_sync_second;
+    end
     if (apb_effect) begin
       apb_judging = 1'b1;
 
@@ -1527,6 +1561,27 @@ module sed_tb;
       fail($sformatf("throughput after idle gaps %0.3f positions per cycle, below %0.1f",
                      throughput(first_done + 7, first_done + 47), REQUIRED_THROUGHPUT));
     wait_quiet();
+    lane_sweep();
+  endtask
+
+  // Each block completes one cycle later in lane 0's period than the one
+  // before, so that one is assigned in the cycle that reads the last word of
+  // the block ahead of it on that lane.
+  task automatic lane_sweep();
+    wait_core(100);
+    void'(send_random_block());
+    for (int n = 0; n < SWEEP_BLOCKS; n++) begin
+      void'(send_random_block());
+      input_queue[input_queue.size() - BEATS].gap = 16'(n == 0 ? SWEEP_GAP : PERIOD_STEPS + 1 - BEATS);
+    end
+
+    // every block on lane 0, the lowest lane that can start it
+    for (int check = 0; check < 4; check++) begin
+      wait_core(SWEEP_BLOCKS * (PERIOD_STEPS + 1) / 5);
+      expect_read(STATUS_ADDRESS, 32'h00010003);
+    end
+    wait_quiet();
+    check_counts(1'b1);
   endtask
 
   task automatic test_apb();
@@ -1937,6 +1992,124 @@ module sed_tb;
     if (blocks_dropped == 0)
       fail("bench: no block was in flight at any core reset");
     check_counts(1'b0);
+    test_mode_resets();
+  endtask
+
+  // reset pins between edges, where the ports may follow them in test mode
+  task automatic drive_pins(logic core_pin, logic apb_pin);
+    clear_of_edges();
+    last_pin_change = $realtime;
+    core_rst_n = core_pin;
+    apb_rst_n = apb_pin;
+  endtask
+
+  // the ports behind a reset pin, just after it falls in test mode
+  task automatic expect_ports_low(bit core, bit apb, string which);
+    #0.01;
+    if (core && (llr_ready !== 1'b0 || ext_valid !== 1'b0))
+      fail($sformatf("in test mode llr_ready is %b and ext_valid %b just after %s fell", llr_ready, ext_valid, which));
+    if (apb && apb_ready !== 1'b0)
+      fail($sformatf("in test mode apb_ready is %b just after %s fell", apb_ready, which));
+  endtask
+
+  // In test mode the reset pins drive the resets directly. The pins have
+  // been high for many cycles whenever test_mode changes, so that no reset
+  // starts or ends with the change itself.
+  task automatic test_mode_resets();
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    real fall;
+    int dropped;
+    input_mode = INPUT_FULL;
+    ready_mode = READY_LOW;
+    void'(send_random_block());
+    wait_sent();
+    while (ext_valid !== 1'b1 || llr_ready !== 1'b1)
+      @(posedge core_clk);
+    wait_core(4);
+    clear_of_edges();
+    test_mode = 1'b1;
+
+    // core pin alone, in the last cycle of a read
+    fork
+      background_access(1'b0, BLOCKS_IN_ADDRESS, 32'h0);
+    join_none
+    wait (apb_ready === 1'b1);
+    fall = $realtime;
+    drive_pins(1'b0, 1'b1);
+    expect_ports_low(1'b1, 1'b0, "core_rst_n");
+    wait (background_done);
+    if (!background_slverr || background_aborted)
+      fail("in test mode a read in its last cycle at the core reset ended without apb_slverr");
+
+    // transfers in the reset end with apb_slverr and have no effect
+    apb_access(1'b1, CTRL_ADDRESS, 32'h0, rdata, slverr, aborted);
+    if (!slverr || aborted)
+      fail("in test mode a write to CTRL during a core reset ended without apb_slverr");
+    apb_access(1'b0, ID_ADDRESS, 32'h0, rdata, slverr, aborted);
+    if (!slverr || aborted)
+      fail("in test mode a read of ID during a core reset ended without apb_slverr");
+
+    // a block offered through the release, and a read in the first cycle after it
+    set_ready_random(70, 3);
+    void'(send_random_block());
+    if ($realtime < fall + RESET_NS)
+      #(fall + RESET_NS - $realtime);
+    drive_pins(1'b1, 1'b1);
+    @(posedge apb_clk);
+    #0.1;
+    expect_read(CTRL_ADDRESS, 32'h1);
+
+    // APB pin alone in the last cycle of a read, while that block decodes
+    dropped = blocks_dropped;
+    fork
+      background_access(1'b0, ID_ADDRESS, 32'h0);
+    join_none
+    wait (apb_ready === 1'b1);
+    drive_pins(1'b1, 1'b0);
+    expect_ports_low(1'b0, 1'b1, "apb_rst_n");
+    wait (background_done);
+
+    // started during the reset, it goes ahead once the pin rises
+    fork
+      begin
+        #(RESET_NS);
+        drive_pins(1'b1, 1'b1);
+      end
+      begin
+        wait (apb_in_reset);
+        @(posedge apb_clk);
+        expect_read(ID_ADDRESS, ID_VALUE);
+      end
+    join
+    wait_quiet();
+    if (blocks_dropped != dropped || count_blocks_in != 1)
+      fail($sformatf("%0d blocks decoded after the test-mode core reset, %0d dropped by the APB reset, where 1 and 0 were due",
+                     count_blocks_in, blocks_dropped - dropped));
+    check_counts(1'b1);
+
+    // both pins together, then back to functional mode and a reset there
+    if (llr_ready !== 1'b1)
+      fail("llr_ready is low with the decoder idle");
+    drive_pins(1'b0, 1'b0);
+    expect_ports_low(1'b1, 1'b1, "both reset pins");
+    #(RESET_NS);
+    drive_pins(1'b1, 1'b1);
+    @(posedge apb_clk);
+    #0.1;
+    expect_read(ID_ADDRESS, ID_VALUE);
+    wait_apb(4);
+    clear_of_edges();
+    test_mode = 1'b0;
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    wait (!core_in_reset && !apb_in_reset && !bridge_sees_core_reset);
+    @(posedge apb_clk);
+    expect_read(CTRL_ADDRESS, 32'h1);
+    ready_mode = READY_HIGH;
+    void'(send_random_block());
+    wait_quiet();
+    check_counts(1'b1);
   endtask
 
   task automatic toggle_enable(int delay, int length);
@@ -2022,6 +2195,7 @@ module sed_tb;
     scan_in = 16'h0;
     last_core_rise = 0.0;
     last_apb_rise = 0.0;
+    last_pin_change = -1.0;
 
     llr_valid = 1'b0;
     llr_data = 48'h0;
