@@ -6,3 +6,4 @@ r04_signoff,2026-12-23,3c6c95d,sign-off,+123.6,0,+7.8 func FF; -124 shift SS,0,9
 r05_signoff,2026-12-23,3bffa3d,sign-off,+109.5,0,+11.1 (FF),0,0,65254,11391,whole sign-off: SIGNOFF PASS after the shift-hold and grid fixes
 r07_mutant_tests,2026-12-23,392ce7a,bench and own checks,,,,,,,,"mutants 27 of 30 after the backpressure rounds; port-rules check for the three port-invisible survivors; stager wait bound corrected to ten cycles"
 r08_signoff,2026-12-23,05dd8ce,sign-off,+109.5,0,+11.1 (FF),0,0,65254,11391,"whole sign-off: SIGNOFF PASS, lock included; mutants 27 of 30"
+r09_signoff,2026-12-23,6da4ca7,sign-off,+109.5,0,+11.1 (FF),0,0,65254,11391,"whole sign-off: SIGNOFF PASS, lock included; coverage 100% lines and branches"
