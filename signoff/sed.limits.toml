@@ -68,3 +68,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_positions_per_cycle"
 min = 7.8
+
+[[goal]]
+figure = "die_area_um2"
+min = 70085.5
+max = 70085.6
