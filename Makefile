@@ -68,7 +68,7 @@ ci-equivalence: $(FLOW_OUT)/4_place.odb
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/4_place.v EQUIV_SCAN=1 EQUIV_DIR=$(SYNTH_DIR)/equiv-placed
 
 # clock tree, routing and finish
-$(eval $(call stage,6_cts,cts,$(FLOW_OUT)/4_place.odb flow/clock_report.tcl))
+$(eval $(call stage,6_cts,cts,$(FLOW_OUT)/4_place.odb flow/clock_report.tcl flow/scan_order.tcl))
 $(eval $(call stage,7_route,route,$(FLOW_OUT)/6_cts.odb))
 $(eval $(call stage,final,finish,$(FLOW_OUT)/7_route.odb))
 
@@ -170,6 +170,32 @@ port-rules-mutants:
 
 power: $(CHECK_OUT)/cells.v
 	$(CHECK_RUN) scripts/power.sh $(CHECK_NETLIST) $(CHECK_DEF) '$(CHECK_SPEF)' $< $(CHECK_OUT)/power $(CHECK_BENCH)
+
+# worst paths by class
+# Setup at SS and hold at FF on the routed design, its hold buffers by the
+# class of path they sit on, and hold at FF on the clock tree stage with its
+# hold buffers taken out. One database, mode and corner a session.
+PATHS_OUT ?= $(FLOW_OUT)/reports
+PATHS_THREADS ?= 4
+# $(1) database, $(2) mode, $(3) setup, hold or buffers, $(4) further settings
+define paths_run
+	PATHS_DB=$(1) FLOW_SDC=constraints/sed_$(2).sdc PATHS_REPORT=$(3) PATHS_OUT=$(PATHS_OUT) $(4) \
+	  $(LAYOUT_RUN) flow/report_paths.tcl > $(PATHS_OUT)/paths_$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(PATHS_OUT)/paths_$(1)_$(2)_$(3).log; exit 1; }
+	sed -n '/^\(setup\|hold\) paths of\|^hold buffers of/,$$p' $(PATHS_OUT)/paths_$(1)_$(2)_$(3).log
+endef
+
+.PHONY: paths
+
+paths: THREADS = $(PATHS_THREADS)
+paths:
+	mkdir -p $(PATHS_OUT)
+	$(call paths_run,final,func,setup)
+	$(call paths_run,final,func,hold)
+	$(call paths_run,final,shift,hold)
+	$(call paths_run,final,flow,buffers)
+	$(call paths_run,6_cts,func,hold,PATHS_UNBUFFERED=1)
+	$(call paths_run,6_cts,shift,hold,PATHS_UNBUFFERED=1)
 
 # hand-off views
 # One session writes the abstract, the netlist, the parasitics and the

@@ -63,7 +63,7 @@ proc sram_clock_lead {macro corner} {
 }
 
 # Latency of each flop's clock pin, midway between early and late as the
-# port budgets take it; skew is the spread of these over the clock's flops.
+# port budgets take it, with the clock gate nearest above the flop.
 proc flop_latencies {clock corner} {
   set latencies {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -72,32 +72,60 @@ proc flop_latencies {clock corner} {
       continue
     }
     lassign [clock_arrival [get_full_name $pin] $corner] early late
-    lappend latencies [expr {($early + $late) / 2.0}]
+    set gate [lindex [lindex [clock_path [$inst findITerm CLK]] 1] end]
+    lappend latencies [list [expr {($early + $late) / 2.0}] $gate]
   }
   return $latencies
+}
+
+proc spread {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list $low $mean $high [expr {$high - $low}]]
 }
 
 proc write_clock_report {file} {
   set report [open $file w]
   puts $report [format "%-8s %-6s %6s %9s %9s %9s %9s" clock corner flops "min, ps" "mean, ps" "max, ps" "skew, ps"]
+  set branches [dict create]
   foreach clock [list $::core_clock $::test_clock] {
     foreach corner {slow fast} {
       set latencies [flop_latencies $clock $corner]
-      set low [tcl::mathfunc::min {*}$latencies]
-      set high [tcl::mathfunc::max {*}$latencies]
-      set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-      puts $report [format "%-8s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $latencies] $low $mean $high [expr {$high - $low}]]
+      lassign [spread [lmap item $latencies {lindex $item 0}]] low mean high skew
+      puts $report [format "%-8s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $latencies] $low $mean $high $skew]
+      foreach item $latencies {
+        lassign $item latency gate
+        if {$gate eq ""} {
+          set gate "($clock, no gate)"
+        }
+        dict lappend branches $gate $corner $latency
+      }
     }
+  }
+  puts $report ""
+
+  # each gated branch, by the gate nearest above its flops
+  puts $report [format "%-44s %6s %9s %9s %9s %9s %9s %9s" "branch" flops "SS mean" "SS min" "SS skew" "FF mean" "FF min" "FF skew"]
+  foreach gate [lsort -dictionary [dict keys $branches]] {
+    set by_corner [dict create slow {} fast {}]
+    foreach {corner latency} [dict get $branches $gate] {
+      dict lappend by_corner $corner $latency
+    }
+    lassign [spread [dict get $by_corner slow]] slow_low slow_mean slow_high slow_skew
+    lassign [spread [dict get $by_corner fast]] fast_low fast_mean fast_high fast_skew
+    puts $report [format "%-44s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $gate [llength [dict get $by_corner slow]] \
+      $slow_mean $slow_low $slow_skew $fast_mean $fast_low $fast_skew]
   }
   puts $report ""
 
   # sram clock lead
   set failing 0
-  puts $report [format "%-40s %9s %9s %9s %9s" "SRAM clock lead, ps" "lead FF" "flops FF" "SRAM FF" "lead SS"]
+  puts $report [format "%-40s %9s %9s %9s %9s %9s %9s" "SRAM clock lead, ps" "lead FF" "flops FF" "SRAM FF" "lead SS" "flops SS" "SRAM SS"]
   foreach macro [macros_in_row_order] {
     lassign [sram_clock_lead $macro fast] lead flops sram
-    set slow_lead [lindex [sram_clock_lead $macro slow] 0]
-    puts $report [format "%-40s %9.1f %9.1f %9.1f %9.1f" [$macro getName] $lead $flops $sram $slow_lead]
+    lassign [sram_clock_lead $macro slow] slow_lead slow_flops slow_sram
+    puts $report [format "%-40s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" [$macro getName] $lead $flops $sram $slow_lead $slow_flops $slow_sram]
     if {$lead < $::sram_clock_lead_min} {
       incr failing
     }

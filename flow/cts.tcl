@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 report_cts -out_file $report_dir/cts.rpt
 estimate_parasitics -placement
 
@@ -211,8 +211,11 @@ read_timing_setup
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_legality.rpt
 estimate_parasitics -placement

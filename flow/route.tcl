@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
 check_placement -verbose -report_file_name $report_dir/route_legality.rpt
@@ -64,7 +64,7 @@ foreach corner {slow fast} {
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 global_route -start_incremental
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 set violations [route_in_detail]
@@ -72,4 +72,8 @@ if {$violations > 0} {
   write_db $out_dir/7_route_violations.odb
   error "detailed route leaves $violations violations: $report_dir/route_drc.rpt"
 }
+
+# the parasitics again, of the repaired wires
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out_dir/7_route.spef
 save_stage 7_route

@@ -107,6 +107,10 @@ set fast_libs [string map {_SS_ _FF_} $slow_libs]
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# A flop that feeds another directly keeps about 20 ps of hold at FF after
+# the early derate and the hold uncertainty, so the tree's own skew is held
+# to that. It also keeps the port registers well inside 30 ps of the mean.
+set clock_max_skew 20
 set sram_clock_pin clk
 # The SRAM clock must lead its flops by 45 ps at FF. The tap is chosen for
 # 10 ps more, which the routed wires and later repairs may take.
