@@ -103,15 +103,6 @@ final-reports: $(FLOW_OUT)/final.odb
 	QT_QPA_PLATFORM=offscreen nice openroad -gui -no_splash flow/picture_routed.tcl > $(FLOW_OUT)/picture_routed.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/picture_routed.log; exit 1; }
 
-# The whole sign-off takes up to 40 minutes and 36 GB, so it runs in the
-# background, one at a time, with its log beside its folder.
-signoff: $(FLOW_OUT)/final.gds
-	@if [ -f $(SIGNOFF_OUT).pid ] && kill -0 $$(cat $(SIGNOFF_OUT).pid) 2> /dev/null; then \
-	  echo "sign-off $$(cat $(SIGNOFF_OUT).pid) is still running"; exit 1; fi
-	mkdir -p $(dir $(SIGNOFF_OUT))
-	nohup nice signoff run signoff/sed.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & echo $$! > $(SIGNOFF_OUT).pid
-	@echo "sign-off runs in the background; its log is $(SIGNOFF_OUT).log"
-
 # own checks
 # They read the final netlist and database (CHECK_VIEW=4_place for the
 # placed ones) and fail while those are missing. Power runs outside CI.
@@ -199,43 +190,93 @@ paths:
 
 # hand-off views
 # One session writes the abstract, the netlist, the parasitics and the
-# constraints from the routed database, one more for each corner writes its
-# timing model, and the check reads them all back.
+# constraints from the routed database, and one more for each corner writes
+# its timing model. The block's own timing at each corner then sets the
+# models' guard band, and the models as handed over are compared with it.
+# The check reads every view back.
 VIEWS_OUT ?= build/views
 VIEWS_THREADS ?= 4
+# 0 writes models without the derates and the guard band, which the
+# comparison must fail; give such a run a VIEWS_OUT of its own
+VIEWS_DERATES ?= 1
 VIEWS_COMMON = $(FLOW_COMMON) flow/views_common.tcl
 VIEWS_LAYOUT = $(addprefix $(VIEWS_OUT)/sed,.lef .v .spef .sdc)
 VIEWS_MODELS = $(addprefix $(VIEWS_OUT)/sed,_ss.lib _ff.lib)
-export VIEWS_OUT
+VIEWS_UNPADDED = $(addprefix $(VIEWS_OUT)/check/sed,_ss_unpadded.lib _ff_unpadded.lib)
+VIEWS_BLOCK = $(addprefix $(VIEWS_OUT)/check/block,_ss.txt _ff.txt)
+export VIEWS_OUT VIEWS_DERATES
 
-.PHONY: views
+.PHONY: views views-models views-compare
 
 views: $(VIEWS_OUT)/check.txt
 
-$(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_OUT)/check.txt: private THREADS = $(VIEWS_THREADS)
+views-models: $(VIEWS_MODELS)
+
+$(VIEWS_LAYOUT) $(VIEWS_UNPADDED) $(VIEWS_BLOCK) $(VIEWS_MODELS) $(VIEWS_OUT)/timing.txt $(VIEWS_OUT)/check.txt views-compare: private THREADS = $(VIEWS_THREADS)
 
 $(VIEWS_LAYOUT) &: $(FLOW_OUT)/final.odb $(VIEWS_COMMON) flow/views.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(VIEWS_OUT)
 	$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_OUT)/views.log 2>&1 || { tail -20 $(VIEWS_OUT)/views.log; exit 1; }
 
-$(VIEWS_OUT)/sed_%.lib: $(VIEWS_OUT)/sed.spef $(VIEWS_OUT)/sed.sdc $(VIEWS_COMMON) flow/views_model.tcl
+$(VIEWS_OUT)/models.inputs: hash-inputs
+	@$(call content_stamp,flow/views_model.tcl,echo derates $(VIEWS_DERATES))
+
+$(VIEWS_OUT)/check/sed_%_unpadded.lib: $(VIEWS_OUT)/sed.spef $(VIEWS_OUT)/sed.sdc $(VIEWS_OUT)/models.inputs $(VIEWS_COMMON)
 	VIEWS_CORNER=$* $(LAYOUT_RUN) flow/views_model.tcl > $(VIEWS_OUT)/model_$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/model_$*.log; exit 1; }
+
+# the block's own timing at the ports, at each corner
+$(VIEWS_OUT)/check/block_%.txt: $(VIEWS_LAYOUT) $(VIEWS_COMMON) flow/views_compare.tcl
+	VIEWS_COMPARE=block VIEWS_CORNER=$* $(LAYOUT_RUN) flow/views_compare.tcl > $(VIEWS_OUT)/block_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_OUT)/block_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_MODELS) &: $(VIEWS_UNPADDED) $(VIEWS_BLOCK) $(VIEWS_OUT)/models.inputs flow/views_compare.tcl
+	VIEWS_COMPARE=pad $(LAYOUT_RUN) flow/views_compare.tcl > $(VIEWS_OUT)/pad.log 2>&1 || { tail -20 $(VIEWS_OUT)/pad.log; exit 1; }
+	@grep -E '^pads' $(VIEWS_OUT)/pad.log
+
+# both models against the block; writes the table and fails on a model more
+# optimistic than the block
+define views_compare
+	rm -f $(VIEWS_OUT)/timing.txt $(VIEWS_OUT)/timing.txt.new
+	VIEWS_COMPARE=model $(LAYOUT_RUN) flow/views_compare.tcl > $(VIEWS_OUT)/timing.log 2>&1; status=$$?; \
+	  cat $(VIEWS_OUT)/timing.txt.new 2> /dev/null; grep -E '^(PASS|FAIL|Error)|passed,' $(VIEWS_OUT)/timing.log; \
+	  test $$status -eq 0
+	mv $(VIEWS_OUT)/timing.txt.new $(VIEWS_OUT)/timing.txt
+endef
+
+$(VIEWS_OUT)/timing.txt: $(VIEWS_MODELS) $(VIEWS_BLOCK)
+	$(views_compare)
+
+# the comparison alone, on the models and the block's timing that VIEWS_OUT holds
+views-compare:
+	$(views_compare)
 
 $(VIEWS_OUT)/sed.gds: $(FLOW_OUT)/final.gds
 	cp $< $@
 
-# chain lengths and order, as the stitching after placement listed them
-$(VIEWS_OUT)/sed_scan.txt: $(FLOW_OUT)/4_place.odb
-	cp $(FLOW_OUT)/reports/scan_chains.txt $@
+# chain lengths and ends, as the ordering after the clock tree listed them
+$(VIEWS_OUT)/sed_scan.txt: $(FLOW_OUT)/6_cts.odb
+	cp $(FLOW_OUT)/reports/scan_chains_ordered.txt $@
 
 # The routed layout's DEF is named with its hash, which the sign-off report
 # also records for the layout it judged.
-$(VIEWS_OUT)/check.txt: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_OUT)/sed.gds $(VIEWS_OUT)/sed_scan.txt flow/views_check.tcl
+$(VIEWS_OUT)/check.txt: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_OUT)/timing.txt $(VIEWS_OUT)/sed.gds $(VIEWS_OUT)/sed_scan.txt flow/views_check.tcl
 	rm -f $@ $@.new
 	set -o pipefail; sha256sum $(FLOW_OUT)/final.def | awk '{print "layout " $$2 " sha256 " $$1}' > $@.new
+	grep -E '^(PASS|FAIL)' $(VIEWS_OUT)/timing.log >> $@.new
 	for part in layout netlist models; do \
 	  VIEWS_CHECK=$$part $(LAYOUT_RUN) flow/views_check.tcl > $(VIEWS_OUT)/check_$$part.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|note|Error)|passed,' $(VIEWS_OUT)/check_$$part.log | tee -a $@.new; \
 	  test $$status -eq 0 || exit 1; \
 	done
 	mv $@.new $@
+
+# release: every stage and view, the whole sign-off, then the own checks
+# The sign-off takes about 25 minutes and up to 36 GB, so nothing else runs
+# beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: $(FLOW_OUT)/final.gds $(VIEWS_OUT)/check.txt
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	set -o pipefail; nice signoff run signoff/sed.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
+	$(MAKE) checks
+	$(MAKE) power

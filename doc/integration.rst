@@ -32,10 +32,11 @@ Views
        obstructions rewritten as described below
    * - ``sed_ss.lib``, ``sed_ff.lib``
      - timing models of the functional mode, one cell ``sed`` in libraries
-       ``sed_ss`` and ``sed_ff``
+       ``sed_ss`` and ``sed_ff``, with the derates of the block's own timing
      - each in a session of its own with one corner's libraries, the
        extracted parasitics and the functional constraints without
-       ``set_driving_cell``
+       ``set_driving_cell``, then compared with the block's own timing and
+       given a guard band (section "Timing models")
    * - ``sed.v``
      - netlist of the routed layout, without supply connections
      - written from the final database with the fill and tap cells left out
@@ -61,7 +62,13 @@ The constraints for the views are copies of ``constraints/*.sdc`` in
 timing model counts a driving cell into every arc of the block, about 25 ps
 on ASAP7, and the cell named there belongs to the slow library. ``sed.sdc``
 is written from the same copies, because the chip's own drivers take that
-place at the top level. It keeps the output load of 5 fF.
+place at the top level. It keeps the output load of 5 fF. The removed
+driving cell is kept in ``build/views/constraints/port_drive.sdc`` for the
+comparison of the models with the block.
+
+The first line of ``sed.lef``, ``sed_ss.lib`` and ``sed_ff.lib`` is a comment
+that names ``make views``. The three files hold no date or path. Two runs of
+``make views`` on the database of sign-off run r09 gave equal files.
 
 The netlist holds every logic cell, clock buffer and hold buffer of the
 layout. Fill (``FILLER*``) and tap (``TAPCELL_ASAP7_75t_L``) cells are left
@@ -229,18 +236,281 @@ held at 0. Scan shift has no model, and is timed at the top level on the
 netlist with ``sed.spef`` and the block's shift constraints
 (``constraints/sed_shift.sdc``).
 
-The models hold nominal delays at their corner. The model writer leaves out
-the constraints' derates, so a model's arc equals the netlist's timing with
-the derates removed, and the check holds the SS model's output arrivals to
-that. The top level applies its own derates to the model's arcs. At the
-outputs a 5% derate on the model gives the block's own derated arrival,
-because every cell and wire of those paths is derated alike. The setup and
-hold checks at the inputs do not gain the derate of the block's internal
-clock and data paths that way, so they are optimistic by about 5% of those
-paths. ``check.txt`` states how much slack
-the inputs lose at SS when the derates are applied (the second ``note``
-line). The flat netlist with ``sed.spef`` and ``sed.sdc`` is therefore the
-reference at the block's inputs.
+Each model holds, at its corner, the setup and hold checks of every input
+that reaches a register, an early and a late arc from the clock to every
+output, the minimum period and pulse width of both clocks, and the
+insertion delay from each clock pin to the registers as clock tree path
+arcs. The early arcs are the timing groups with an ``sdf_cond``.
+
+The checks and arcs include the derates of the block's constraints, which
+are those of sign-off: 5% early and late on cells and wires, and 10% on the
+SRAMs' delays and checks. The model writer applies them to the setup, hold
+and clock checks but not to the arcs from a clock to an output. ``make
+views`` therefore scales each of those arcs by the ratio of the block's
+derated arrival at that output to its nominal one, for each edge and for
+early and late apart. On the r09 layout that ratio is 1.05 late and 0.95
+early at every output, because no path to an output passes an SRAM. The
+clock tree path arcs stay nominal, because the chip balances its tree
+against them.
+
+The models leave out the clock uncertainty of the block's constraints
+(35 ps for setup, 10 ps for hold). It stays with the chip's own constraints,
+which must apply their uncertainty to the paths into and out of the block as
+to any other path. The models also leave out the port budgets and the ports'
+driving cell and load, which the chip's own drivers, wires and registers
+replace. Because the block's derates are already in the models, the chip
+should derate the block's instance by 1.0. Its own derates on top of the
+models count the block's 5% twice, which is pessimistic.
+
+Guard band
+~~~~~~~~~~
+
+An input pin of a model carries the whole capacitance of the block's wire
+behind it, whereas in the block's own timing the wire's resistance shields
+part of that capacitance from the driver. A driver at the top level
+therefore sees a larger load on the model, and its signal arrives later than
+in the block. That makes the model's hold check optimistic and its setup
+check pessimistic. On the r09 layout, with the constraints' driving cell
+(``BUFx2_ASAP7_75t_L``) at the port, the hold check of ``llr_tag[3]``, whose
+wire carries 14.9 fF, was 7.1 ps optimistic at SS and 6.3 ps at FF.
+
+``make views`` therefore compares each model with the block before it hands
+the model over, as described below, and moves every check and arc in which
+the model is more optimistic than the block by that amount, rounded up to
+0.1 ps. A check gets a larger setup or hold time, and an output a later late
+arc or an earlier early arc. A guard band over 10 ps stops the views,
+because the wires alone cannot account for it. The guard band is measured
+with the constraints' driving cell. A weaker driver at the chip level, or a
+long wire of its own ahead of the pin, gives a larger difference, and a
+stronger driver a smaller one. The largest guard bands on the r09 layout
+were these (``build/views/check/pads.txt`` lists every one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - SS
+     - FF
+   * - ``llr_tag``
+     - hold
+     - 7.1 ps
+     - 6.3 ps
+   * - ``scan_in[14:0]``
+     - hold
+     - 5.2 ps
+     - 4.8 ps
+   * - every other input
+     - setup or hold
+     - 0.8 ps at most
+     - 0.5 ps at most
+   * - every output
+     - latest or earliest arrival
+     - 0.7 ps at most
+     - 0.3 ps at most
+
+Comparison with the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` times every port at both corners twice. The block is timed on
+the netlist ``sed.v`` with ``sed.spef`` and ``sed.sdc``, derates and
+exceptions included, but without the port budgets and the clock uncertainty.
+The model is timed in a wrapper that holds it as one cell, with the same
+clocks and output loads. Every port gets an external delay of 0 against its
+clock at the clock pin, so that an input's figures are its setup and hold
+times at the pin and an output's figures are its latest and earliest arrival
+after the clock edge. Both are timed once with ideal transitions at the
+ports and once with the constraints' driving cell at every input, the clock
+pins included. The reset pins, the clocks and the test controls have no
+checks of their own and are not compared.
+
+A model is more optimistic than the block at a port where its slack exceeds
+the block's. ``make views`` fails when that exceeds 0.5 ps at any port,
+check and corner, when the model lacks a check that the block has, or when
+a port of the model belongs to no group of the comparison. It also fails
+when the model has a check that the block lacks, because that points to a
+fault of the comparison. The tolerance of 0.5 ps is the absolute difference
+in a Liberty figure that the sign-off command accepts between a committed
+view and the same view rebuilt, so a smaller difference cannot be told from a
+rebuild. Its relative allowance of 1% is not used, because it would allow
+7 ps on a 700 ps arc. The comparison writes its table to
+``build/views/timing.txt`` and its result lines to ``check.txt``.
+
+The table below gives the figures of ``make views`` on the routed database
+of sign-off run r09 (``final.def`` with SHA-256 879a7d0f36f8...), with the
+constraints' driving cell at the ports. Each figure is that of the worst
+port of its group. The last column is the largest amount by which the model
+was more optimistic than the block at any port of the group, at either
+corner and either transition, where a negative value means that it never
+was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS block
+     - SS model
+     - FF block
+     - FF model
+     - most optimistic
+   * - ``llr_valid``, ``llr_data``, ``llr_tag``, ``llr_last``
+     - setup
+     - 110.1 ps
+     - 110.2 ps
+     - 37.3 ps
+     - 37.4 ps
+     - 0.0 ps
+   * -
+     - hold
+     - 285.5 ps
+     - 285.6 ps
+     - 179.2 ps
+     - 179.3 ps
+     - 0.0 ps
+   * - ``llr_ready``
+     - latest
+     - 749.9 ps
+     - 750.4 ps
+     - 458.8 ps
+     - 459.1 ps
+     - -0.3 ps
+   * -
+     - earliest
+     - 494.6 ps
+     - 494.5 ps
+     - 290.2 ps
+     - 290.1 ps
+     - 0.0 ps
+   * - ``ext_valid``, ``ext_data``, ``ext_tag``, ``ext_index``, ``ext_last``
+     - latest
+     - 664.8 ps
+     - 665.0 ps
+     - 400.6 ps
+     - 401.0 ps
+     - 0.0 ps
+   * -
+     - earliest
+     - 485.0 ps
+     - 485.0 ps
+     - 287.0 ps
+     - 287.0 ps
+     - 0.0 ps
+   * - ``ext_ready``
+     - setup
+     - -59.6 ps
+     - -59.6 ps
+     - -49.4 ps
+     - -49.4 ps
+     - -0.1 ps
+   * -
+     - hold
+     - 269.8 ps
+     - 269.9 ps
+     - 174.0 ps
+     - 174.1 ps
+     - 0.0 ps
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``, ``apb_wdata``
+     - setup
+     - 220.1 ps
+     - 220.1 ps
+     - 116.0 ps
+     - 116.0 ps
+     - 0.0 ps
+   * -
+     - hold
+     - 31.0 ps
+     - 31.0 ps
+     - 26.4 ps
+     - 26.4 ps
+     - 0.0 ps
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - latest
+     - 426.2 ps
+     - 426.4 ps
+     - 234.3 ps
+     - 234.3 ps
+     - 0.0 ps
+   * -
+     - earliest
+     - 202.5 ps
+     - 202.5 ps
+     - 110.0 ps
+     - 110.0 ps
+     - 0.0 ps
+   * - ``scan_in[14:0]``
+     - setup
+     - -117.1 ps
+     - -117.1 ps
+     - -74.2 ps
+     - -73.9 ps
+     - 0.0 ps
+   * -
+     - hold
+     - 313.6 ps
+     - 313.7 ps
+     - 184.7 ps
+     - 184.7 ps
+     - 0.0 ps
+   * - ``scan_out[14:0]``
+     - latest
+     - 769.7 ps
+     - 769.7 ps
+     - 429.5 ps
+     - 429.5 ps
+     - 0.0 ps
+   * -
+     - earliest
+     - 493.1 ps
+     - 493.0 ps
+     - 289.4 ps
+     - 289.3 ps
+     - 0.0 ps
+   * - ``scan_in[15]``
+     - setup
+     - 21.0 ps
+     - 21.0 ps
+     - 9.3 ps
+     - 9.3 ps
+     - 0.0 ps
+   * -
+     - hold
+     - 44.7 ps
+     - 44.7 ps
+     - 22.9 ps
+     - 23.0 ps
+     - -0.1 ps
+   * - ``scan_out[15]``
+     - latest
+     - 356.6 ps
+     - 356.7 ps
+     - 208.4 ps
+     - 208.4 ps
+     - 0.0 ps
+   * -
+     - earliest
+     - 304.3 ps
+     - 304.3 ps
+     - 176.7 ps
+     - 176.7 ps
+     - 0.0 ps
+
+At each corner 408 port checks were compared, each with ideal transitions
+and with the driving cell. The 33 inputs that no register reads have no check
+in either, and no check of the block was missing in a model. With ideal
+transitions a model is pessimistic by its guard band, up to 7.1 ps at the
+hold checks of ``llr_tag`` at SS.
+
+The comparison was seen to fail on models written without the derates and
+without the guard band, on the same database. Those models were more
+optimistic than the block by up to 38.9 ps at SS (setup of ``llr_valid``)
+and 22.5 ps at FF, and every group of ports was optimistic at both corners.
+The failure is reproduced by ``make views VIEWS_DERATES=0
+VIEWS_OUT=build/views-underived``, which writes such models into a folder of
+their own, or on views already built by ``make views-models VIEWS_DERATES=0``
+followed by ``make views-compare``. The guard band's limit was seen to stop
+the views when the guard band was computed for the same models, with 1,456
+figures over 10 ps.
 
 The model writer also leaves out exceptions with ``-through`` or ``-to``. The
 reset pins therefore appear with setup and hold checks against their clocks
@@ -339,9 +609,9 @@ What integration provides
 Checks of the views
 -------------------
 
-``make views`` runs three checks after writing the views and stops on the
-first that fails. Each writes its own log beside the views, and ``check.txt``
-collects their lines.
+``make views`` compares the models with the block (section "Timing models")
+and then runs three checks, and stops on the first part that fails. Each
+writes its own log beside the views, and ``check.txt`` collects their lines.
 
 .. list-table::
    :header-rows: 1
@@ -364,21 +634,21 @@ collects their lines.
        netlist without a warning, and every driver without parasitics drives
        no load. ``sed.sdc`` holds ``scan_en`` and ``test_mode`` at 0, has no
        ``set_driving_cell`` and reads without a warning. Worst slack at SS is
-       noted with and without the derates.
+       noted.
    * - ``models``
      - Each model's cell has exactly the abstract's signal pins. Every input
        that reaches a register has setup and hold checks, and every output
        has an arc from a clock. Both clocks have insertion arcs. In a wrapper
-       that holds the block as one cell, the SS model gives the netlist's
-       nominal arrival at every output within 2 ps, and every output arrives
-       earlier at FF than at SS.
+       that holds the block as one cell, every output arrives earlier at FF
+       than at SS.
 
 Each part was seen to fail once on altered views. The M7 checks failed on an
 abstract with the obstruction over one pair of the block's tracks removed and
 on one with every M7 obstruction shifted by one track, and the design rule
 width check on an abstract written without it. The port check failed on an
 abstract without the pin ``llr_last``, and the corner check on an FF model
-that was a copy of the SS model.
+that was a copy of the SS model. The comparison with the block failed on
+models without the derates, as the section "Timing models" describes.
 
 Sign-off state
 --------------

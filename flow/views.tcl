@@ -104,6 +104,10 @@ set file [open $abstract]
 set lines [split [read $file] "\n"]
 close $file
 set out [open $views_dir/$design.lef w]
+puts $out "# $views_comment"
+while {[string match "#*" [lindex $lines 0]]} {
+  set lines [lrange $lines 1 end]
+}
 set section ""
 set replaced 0
 foreach line $lines {

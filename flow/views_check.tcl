@@ -2,7 +2,6 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/views_common.tcl
 
-set views_arrival_tolerance 2.0
 set passed 0
 set failed 0
 proc result {ok name detail} {
@@ -419,35 +418,23 @@ if {$part eq "netlist"} {
   set complaints [regexp -all -line {^.*(WARNING|ERROR).*$} $messages]
   result [expr {!$failed_read && $complaints == 0}] sdc_read "[expr {$failed_read ? $message : "read"}], $complaints warnings or errors"
 
-  # The timing models leave out the derates of the constraints, so the slack
-  # of the paths from the inputs is shown with and without them.
-  proc worst_slack {side {from {}}} {
-    sta::redirect_string_begin
-    if {$from eq ""} {
-      report_worst_slack -$side -digits 1
-    } else {
-      report_checks -from $from -path_delay $side -format slack_only -digits 1
-    }
-    set text [sta::redirect_string_end]
-    set slacks [regexp -all -inline -line {^\S.*?\s+(-?[\d.]+)$} $text]
-    set values [lmap {-> value} $slacks {set value}]
-    return [expr {[llength $values] > 0 ? [tcl::mathfunc::min {*}$values] : "none"}]
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set text [sta::redirect_string_end]
+  set worst [dict create]
+  foreach {-> side value} [regexp -all -inline -line {^worst slack (max|min) (\S+)$} $text] {
+    dict set worst $side $value
   }
-  set inputs [all_inputs -no_clocks]
-  puts "note: at SS on the netlist, parasitics and constraints, worst slack [worst_slack max] ps setup and [worst_slack min] ps hold"
-  set derated [list [worst_slack max $inputs] [worst_slack min $inputs]]
-  unset_timing_derate
-  set nominal [list [worst_slack max $inputs] [worst_slack min $inputs]]
-  puts "note: from the inputs at SS, worst slack [lindex $derated 0] ps setup and [lindex $derated 1] ps hold with the derates,\
-    [lindex $nominal 0] ps and [lindex $nominal 1] ps without, as the models give it"
+  if {[dict size $worst] != 2} {
+    error "no worst slack in the report: $text"
+  }
+  puts "note: at SS on the netlist, parasitics and constraints, worst slack [dict get $worst max] ps setup and [dict get $worst min] ps hold"
 
-  # nominal arrivals at the outputs and the inputs that reach a register, for
-  # the models' part of the check
+  # the outputs and the inputs that reach a register, for the models' part
   set reference [open $check_dir/netlist_ss.txt w]
   foreach port [get_ports -filter "direction == output" *] {
-    sta::redirect_string_begin
-    report_arrival -digits 3 $port
-    puts $reference "output [get_full_name $port] [string map {"\n" " "} [string trim [sta::redirect_string_end]]]"
+    puts $reference "output [get_full_name $port]"
   }
   foreach port [get_ports -filter "direction == input" *] {
     set name [get_full_name $port]
@@ -460,8 +447,8 @@ if {$part eq "netlist"} {
   finish
 }
 
-# Each timing model is read back at its corner and timed in a wrapper. At SS
-# the model must give the arrivals that the netlist gave at the outputs.
+# Each timing model is read back at its corner and timed in a wrapper.
+# Their timing against the block's is compared before this check.
 proc arrival_span {text} {
   set early ""
   set late ""
@@ -477,10 +464,10 @@ if {$part eq "models"} {
   set reference [split [string trim [read $file]] "\n"]
   close $file
   set timed_inputs {}
-  set netlist_arrivals [dict create]
+  set outputs {}
   foreach line $reference {
-    if {[regexp {^output (\S+) (.*)$} $line -> name text]} {
-      dict set netlist_arrivals $name [arrival_span $text]
+    if {[regexp {^output (\S+)$} $line -> name]} {
+      lappend outputs $name
     } elseif {[regexp {^input (\S+)$} $line -> name]} {
       lappend timed_inputs $name
     }
@@ -519,13 +506,13 @@ if {$part eq "models"} {
       }
     }
     set undriven {}
-    dict for {name span} $netlist_arrivals {
+    foreach name $outputs {
       if {![dict exists $roles $name] || "Reg Clk to Q" ni [dict get $roles $name]} {
         lappend undriven $name
       }
     }
     result [expr {[llength $unchecked] == 0 && [llength $undriven] == 0}] model_arcs_$corner \
-      "[llength $timed_inputs] inputs reach registers, [llength $unchecked] of them without setup and hold checks: [sample $unchecked]; [dict size $netlist_arrivals] outputs, [llength $undriven] without an arc from a clock: [sample $undriven]"
+      "[llength $timed_inputs] inputs reach registers, [llength $unchecked] of them without setup and hold checks: [sample $unchecked]; [llength $outputs] outputs, [llength $undriven] without an arc from a clock: [sample $undriven]"
   }
 
   # clock insertion that each model offers the top level's tree, at an ideal
@@ -550,30 +537,7 @@ if {$part eq "models"} {
   }
 
   # wrapper with the block as one cell
-  set directions [dict create]
-  set bits [dict create]
-  foreach name $lef_pins {
-    set base $name
-    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
-      dict lappend bits $base $bit
-    }
-    dict set directions $base [string tolower [dict get $abstract pins $name direction]]
-  }
-  set declarations {}
-  set connections {}
-  dict for {name direction} $directions {
-    set range ""
-    if {[dict exists $bits $name]} {
-      set range "\[[tcl::mathfunc::max {*}[dict get $bits $name]]:[tcl::mathfunc::min {*}[dict get $bits $name]]\] "
-    }
-    lappend declarations "  $direction $range$name"
-    lappend connections "    .$name\($name\)"
-  }
-  set wrapper [open $check_dir/wrapper.v w]
-  puts $wrapper "module ${design}_wrapper (\n[join $declarations ",\n"]\n);"
-  puts $wrapper "  $design u_block (\n[join $connections ",\n"]\n  );"
-  puts $wrapper "endmodule"
-  close $wrapper
+  write_wrapper $check_dir/wrapper.v [lmap name $lef_pins {list $name [dict get $abstract pins $name direction]}]
   read_verilog $check_dir/wrapper.v
   link_design ${design}_wrapper
   create_clock -name $core_clock -period 1111 [get_ports $core_clock]
@@ -585,35 +549,20 @@ if {$part eq "models"} {
   }
   close $file
 
-  set apart {}
   set slower {}
-  set worst 0.0
-  dict for {name span} $netlist_arrivals {
-    set model {}
+  foreach name $outputs {
+    set late {}
     foreach corner {ss ff} {
       sta::redirect_string_begin
       report_arrival -scene $corner -digits 3 [get_ports $name]
-      dict set model $corner [arrival_span [sta::redirect_string_end]]
+      dict set late $corner [lindex [arrival_span [sta::redirect_string_end]] 1]
     }
-    lassign [dict get $model ss] early late
-    if {$early eq "" || [lindex $span 0] eq ""} {
-      lappend apart "$name (no arrival)"
-      continue
-    }
-    set gap [expr {max(abs($early - [lindex $span 0]), abs($late - [lindex $span 1]))}]
-    set worst [expr {max($worst, $gap)}]
-    if {$gap > $views_arrival_tolerance} {
-      lappend apart [format "%s (%.1f ps)" $name $gap]
-    }
-    if {[lindex [dict get $model ff] 1] eq "" || [lindex [dict get $model ff] 1] >= $late} {
+    if {[dict get $late ss] eq "" || [dict get $late ff] eq "" || [dict get $late ff] >= [dict get $late ss]} {
       lappend slower $name
     }
   }
-  result [expr {[llength $apart] == 0}] model_arrivals \
-    [format "%d outputs, SS model against the netlist at most %.1f ps apart, %d over %s ps: %s" \
-      [dict size $netlist_arrivals] $worst [llength $apart] $views_arrival_tolerance [sample $apart]]
   result [expr {[llength $slower] == 0}] model_corners \
-    "[llength $slower] outputs arrive no earlier at FF than at SS: [sample $slower]"
+    "[llength $slower] of [llength $outputs] outputs arrive no earlier at FF than at SS: [sample $slower]"
   finish
 }
 

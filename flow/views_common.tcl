@@ -1,25 +1,45 @@
 set views_dir [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/views"}]
 
+# commands of a constraint file, whole with their continuation lines
+proc sdc_commands {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set commands {}
+  set command ""
+  foreach line $lines {
+    append command $line "\n"
+    if {![info complete $command] || [regexp {\\$} $line]} {
+      continue
+    }
+    lappend commands $command
+    set command ""
+  }
+  return $commands
+}
+
+proc sdc_command_name {command} {
+  regexp {^\s*(\S+)} $command -> name
+  return [expr {[info exists name] ? $name : ""}]
+}
+
 # The constraints are copied without set_driving_cell, because the timing
 # model would count the driving cell's delay into every arc of the block.
+# The drive is kept apart for the comparison of the models with the block.
 proc copy_constraints_for_views {} {
   set folder $::views_dir/constraints
   file mkdir $folder
-  foreach path [glob constraints/*.sdc] {
-    set file [open $path]
-    set lines [split [read $file] "\n"]
-    close $file
+  set drive ""
+  foreach path [lsort [glob constraints/*.sdc]] {
     set kept ""
-    set command ""
-    foreach line $lines {
-      append command $line "\n"
-      if {![info complete $command] || [regexp {\\$} $line]} {
-        continue
-      }
-      if {![regexp {^\s*set_driving_cell\M} $command]} {
+    foreach command [sdc_commands $path] {
+      if {[sdc_command_name $command] eq "set_driving_cell"} {
+        if {[file tail $path] eq "$::design.sdc"} {
+          append drive $command
+        }
+      } else {
         append kept $command
       }
-      set command ""
     }
     if {[regexp {set_driving_cell} $kept]} {
       error "$path: a set_driving_cell inside another command is left in the copy"
@@ -29,6 +49,107 @@ proc copy_constraints_for_views {} {
     puts $file ""
     close $file
   }
+  set file [open $folder/port_drive.sdc w]
+  puts -nonewline $file $drive
+  close $file
+}
+
+# first line of every view file
+set views_comment "written by make views"
+
+# a top module that holds the block as one cell; pins is a list of
+# {NAME DIRECTION} with bits as NAME\[N\]
+proc write_wrapper {path pins} {
+  set directions [dict create]
+  set bits [dict create]
+  foreach pin $pins {
+    lassign $pin name direction
+    set base $name
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
+      dict lappend bits $base $bit
+    }
+    dict set directions $base [string tolower $direction]
+  }
+  set declarations {}
+  set connections {}
+  dict for {name direction} $directions {
+    set range ""
+    if {[dict exists $bits $name]} {
+      set range "\[[tcl::mathfunc::max {*}[dict get $bits $name]]:[tcl::mathfunc::min {*}[dict get $bits $name]]\] "
+    }
+    lappend declarations "  $direction $range$name"
+    lappend connections "    .$name\($name\)"
+  }
+  set file [open $path w]
+  puts $file "module ${::design}_wrapper (\n[join $declarations ",\n"]\n);"
+  puts $file "  $::design u_block (\n[join $connections ",\n"]\n  );"
+  puts $file "endmodule"
+  close $file
+}
+
+proc liberty_number {value} {
+  set text [format %.2f $value]
+  if {[string first . $text] >= 0} {
+    set text [string trimright [string trimright $text 0] .]
+  }
+  return [expr {$text eq "-0" ? "0" : $text}]
+}
+
+# Copies a timing model and changes its tables on the way. For each table of
+# a timing group, change is called with the pin, the group's text and the
+# table's name, and gives {SCALE OFFSET}, or nothing to keep the table.
+proc rewrite_model {source target comment change} {
+  set file [open $source]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  while {[llength $lines] > 0 && ![string match "library (*" [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  if {[llength $lines] == 0} {
+    error "$source holds no library"
+  }
+  set out [open $target w]
+  puts $out "/* $comment */"
+  set pin ""
+  set group {}
+  set group_end ""
+  foreach line $lines {
+    if {$group_end ne ""} {
+      lappend group $line
+      if {$line eq $group_end} {
+        puts $out [join [rewrite_group $pin $group $change] "\n"]
+        set group_end ""
+      }
+      continue
+    }
+    regexp {^\s*pin\("(.+)"\) \{$} $line -> pin
+    if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      set group [list $line]
+      set group_end "$indent\}"
+      continue
+    }
+    puts $out $line
+  }
+  close $out
+}
+
+proc rewrite_group {pin lines change} {
+  set text [join $lines "\n"]
+  set adjust ""
+  set changed {}
+  foreach line [lrange $lines 1 end-1] {
+    if {[regexp {^\s*(\w+)\(\w*\) \{$} $line -> table]} {
+      set adjust [{*}$change $pin $text $table]
+    } elseif {[regexp {^\s*\}$} $line]} {
+      set adjust ""
+    } elseif {$adjust ne "" && [regexp {^([^"]*")([^"]*)(".*)$} $line -> head numbers tail]} {
+      lassign $adjust scale offset
+      set numbers [lmap value [split $numbers ,] {liberty_number [expr {$value * $scale + $offset}]}]
+      set line "$head[join $numbers ,]$tail"
+    }
+    lappend changed $line
+  }
+  return [concat [lrange $lines 0 0] $changed [lrange $lines end end]]
 }
 
 proc views_sdc {mode} {

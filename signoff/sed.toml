@@ -17,6 +17,18 @@ sdc = ["constraints/sed_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x256"
 
+[[rebuilt]]
+committed = "views/sed.lef"
+built = "build/views/sed.lef"
+
+[[rebuilt]]
+committed = "views/sed_ss.lib"
+built = "build/views/sed_ss.lib"
+
+[[rebuilt]]
+committed = "views/sed_ff.lib"
+built = "build/views/sed_ff.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
