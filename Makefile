@@ -151,7 +151,8 @@ scan-shift: $(CHECK_OUT)/cells.v
 four-state: $(CHECK_OUT)/cells.v
 	$(CHECK_RUN) scripts/four_state.sh $(CHECK_NETLIST) $< $(CHECK_OUT)/four-state $(DESIGN_FILES)
 
-# round robin and wait at the stager port, and the memories in reset; RTL only
+# round robin and wait at the stager port, the memories in a core reset and
+# decoding through an APB reset, for each of a fixed list of seeds; RTL only
 port-rules:
 	$(CHECK_RUN) scripts/port_rules.sh $(CHECK_OUT)/port-rules $(DESIGN_FILES)
 

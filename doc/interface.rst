@@ -308,14 +308,39 @@ no effect.
 APB transfers
 -------------
 
-The bridge is an APB3 slave. A transfer ends in the first access-phase cycle
-with ``apb_ready`` high. Every transfer crosses into the core domain and back
-by a four-phase handshake, so it takes between 4 and 12 ``apb_clk`` cycles in
-its access phase. ``apb_rdata`` is 0 outside a read's last cycle. The bridge
-serves one transfer at a time in the order the master issues them. It does
-not read ``apb_enable``: it raises ``apb_ready`` no earlier than the fourth
-cycle after ``apb_sel`` rises, which is always an access-phase cycle for a
-master that keeps to APB3.
+The bridge is an APB3 slave. Each transfer begins with its setup phase, one
+cycle with ``apb_sel`` high and ``apb_enable`` low, and ends in the first
+access-phase cycle with ``apb_ready`` high. In back-to-back transfers
+``apb_sel`` stays high, and the setup phase of a transfer is the cycle after
+the last cycle of the transfer before it. The bridge serves one transfer at a
+time in the order the master issues them. ``apb_rdata`` is 0 outside a read's
+last cycle.
+
+The table counts ``apb_clk`` cycles from a transfer's setup phase, which is
+cycle 0. Section "Resets" gives the cycles in which the bridge sees the core
+in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - ``apb_ready``
+   * - every transfer
+     - low in cycle 0
+   * - the bridge sees the core out of reset from cycle 0 to the end of the
+       transfer
+     - low in cycles 1 to 3, and high in one cycle from 4 to 12, so the access
+       phase takes 4 to 12 cycles
+   * - the bridge sees the core in reset in some cycle from cycle 0 on
+     - can rise from cycle 1 on, and the transfer ends with ``apb_slverr``
+
+A transfer that the core serves crosses into the core domain and back by a
+four-phase handshake. The bridge starts the handshake in cycle 0 at the
+earliest, and only after the acknowledge of the transfer before it has
+fallen, so a back-to-back transfer can end later than a lone one but not
+before cycle 4. The bridge does not read ``apb_enable`` and relies on the
+master to keep to APB3, in which every cycle of a transfer after its setup
+phase belongs to its access phase.
 
 Resets
 ------

@@ -818,7 +818,8 @@ interface document. It has exactly these runs.
        ``CLEAR`` while counting, ``ENABLE`` within a block, ``STATUS`` while
        a block's last beats wait at the output, and bursts of transfers with
        no idle cycle between them, with the core idle and with blocks flowing
-     - values and responses
+     - values and responses, and the cycle in which ``apb_ready`` rises,
+       counted from each transfer's setup phase
    * - ``+test=resets +seed=2``
      - each reset alone and both together, at the minimum length, in
        mid-traffic and in each cycle of an APB transfer's crossing, with an

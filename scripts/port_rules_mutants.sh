@@ -51,5 +51,9 @@ mutant lane-three-turn rtl/stager.sv FAIL \
   "s/^\(  assign requests_after = \)read_request & after_last;/\1(read_request \& ~LANES'(8)) \& after_last;/"
 mutant gather-busy rtl/gather.sv FAIL \
   "s/^\(      busy <= \)(|lane_active) || out_valid || skid_valid;/\11'b0;/"
+mutant apb-reset-core rtl/sed.sv FAIL \
+  "/u_core_reset (/,/);/s/(core_rst_n)/(core_rst_n \& apb_rst_n)/"
+mutant apb-reset-output rtl/sed.sv FAIL \
+  "/u_gather (/,/);/s/(core_rst)/(core_rst | apb_rst)/"
 
 [ $failed -eq 0 ]

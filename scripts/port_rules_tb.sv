@@ -8,14 +8,22 @@ module port_rules_tb;
   localparam int BEATS = 64;
   localparam int WAIT_LIMIT = 10;
   localparam int RESETS = 16;
+  localparam int APB_RESETS = 8;
+  localparam int BOTH_RESETS = 4;
   localparam int FIRST_RESET_CYCLE = 4000;
   localparam int MAX_MESSAGES = 10;
   localparam int SPACING = 80;
   localparam int ALIGN_CYCLES = 1400;
+  localparam int DRAIN_LIMIT = 20000;
+  localparam int LATENCY_LIMIT = 1200;
 
   localparam int INPUT_FULL = 0;
   localparam int INPUT_GAPS = 1;
   localparam int INPUT_SPACED = 2;
+
+  localparam int INPUT_STREAM = 0;
+  localparam int READY_STREAM = 1;
+  localparam int TEST_STREAM = 2;
 
   // A metastable first stage may take one more edge, so every register has
   // reset by the fourth edge after the pin falls. The macros are judged from
@@ -108,6 +116,20 @@ module port_rules_tb;
   end
 
   int breaches;
+  int seed;
+
+  // one stream per process, so that a seed repeats the same run
+  int unsigned random_state [3];
+
+  function automatic int random_range(int stream, int low, int high);
+    int unsigned value;
+    value = random_state[stream];
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    random_state[stream] = value;
+    return low + int'(value % (high - low + 1));
+  endfunction
 
   task automatic breach(string message);
     if (breaches < MAX_MESSAGES)
@@ -127,6 +149,7 @@ module port_rules_tb;
   int block_cycles;
   int input_mode;
   bit ready_steady;
+  bit draining;
 
   always @(posedge core_clk) begin
     block_cycles++;
@@ -138,16 +161,17 @@ module port_rules_tb;
         blocks_sent++;
         if (input_mode == INPUT_SPACED && block_cycles < SPACING)
           gap = SPACING - block_cycles;
-        else if (input_mode == INPUT_GAPS && $urandom_range(99) < 50)
-          gap = $urandom_range(120);
+        else if (input_mode == INPUT_GAPS && random_range(INPUT_STREAM, 0, 99) < 50)
+          gap = random_range(INPUT_STREAM, 0, 120);
       end else begin
         beat++;
       end
     end
     if (gap > 0)
       gap--;
-    llr_valid <= gap == 0 && !(input_mode == INPUT_GAPS && $urandom_range(99) < 10);
-    llr_data <= {16'($urandom), 32'($urandom)};
+    llr_valid <= gap == 0 && !(draining && beat == 0) && !(input_mode == INPUT_GAPS && random_range(INPUT_STREAM, 0, 99) < 10);
+    llr_data <= {16'(random_range(INPUT_STREAM, 0, 65535)), 16'(random_range(INPUT_STREAM, 0, 65535)),
+                 16'(random_range(INPUT_STREAM, 0, 65535))};
     llr_tag <= 8'(blocks_sent);
     llr_last <= beat == BEATS - 1;
   end
@@ -155,9 +179,9 @@ module port_rules_tb;
   task automatic random_segments(int total);
     int length;
     while (total > 0) begin
-      length = $urandom_range(3000, 500);
-      input_mode = $urandom_range(INPUT_SPACED);
-      ready_steady = $urandom_range(99) < (input_mode == INPUT_SPACED ? 80 : 20);
+      length = random_range(TEST_STREAM, 500, 3000);
+      input_mode = random_range(TEST_STREAM, INPUT_FULL, INPUT_SPACED);
+      ready_steady = random_range(TEST_STREAM, 0, 99) < (input_mode == INPUT_SPACED ? 80 : 20);
       repeat (length) @(posedge core_clk);
       total -= length;
     end
@@ -170,7 +194,7 @@ module port_rules_tb;
     input_mode = INPUT_SPACED;
     repeat (ALIGN_CYCLES) @(posedge core_clk);
     input_mode = INPUT_FULL;
-    repeat ($urandom_range(4000, 1500)) @(posedge core_clk);
+    repeat (random_range(TEST_STREAM, 1500, 4000)) @(posedge core_clk);
   endtask
 
   // Output ready otherwise comes in runs, with now and then a long stop that
@@ -183,12 +207,12 @@ module port_rules_tb;
       ready_run = 0;
     end else if (ready_run > 0) begin
       ready_run--;
-    end else if ($urandom_range(99) < 4) begin
+    end else if (random_range(READY_STREAM, 0, 99) < 4) begin
       ext_ready <= 1'b0;
-      ready_run = $urandom_range(400, 150);
+      ready_run = random_range(READY_STREAM, 150, 400);
     end else begin
-      ext_ready <= $urandom_range(99) < 85;
-      ready_run = $urandom_range(40);
+      ext_ready <= random_range(READY_STREAM, 0, 99) < 85;
+      ready_run = random_range(READY_STREAM, 0, 40);
     end
   end
 
@@ -325,15 +349,67 @@ module port_rules_tb;
       edges_since_fall = 0;
   end
 
+  // The core domain runs on through an APB reset: its own reset ends at the
+  // second edge after core_rst_n rises, whatever apb_rst_n does.
+  int core_high_edges;
+  int apb_reset_edges;
+  int apb_reset_beats;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      core_high_edges++;
+      if (core_high_edges > RELEASE_EDGES && core_reset !== 1'b0)
+        breach($sformatf("core domain in reset (%b) %0d edges after core_rst_n rose, apb_rst_n %b",
+                         core_reset, core_high_edges, apb_rst_n));
+      if (core_high_edges > RELEASE_EDGES && apb_rst_n === 1'b0) begin
+        apb_reset_edges++;
+        if (llr_valid === 1'b1 && llr_ready === 1'b1)
+          apb_reset_beats++;
+        if (ext_valid === 1'b1 && ext_ready === 1'b1)
+          apb_reset_beats++;
+      end
+    end else begin
+      core_high_edges = 0;
+    end
+  end
+
   // reset pin changes away from the rising edges
   task automatic pulse_core_reset(real low_ns);
     @(negedge core_clk);
-    #($urandom_range(400, 100) / 1000.0);
+    #(random_range(TEST_STREAM, 100, 400) / 1000.0);
     core_rst_n = 1'b0;
     #(low_ns);
     @(negedge core_clk);
-    #($urandom_range(400, 100) / 1000.0);
+    #(random_range(TEST_STREAM, 100, 400) / 1000.0);
     core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(real low_ns);
+    @(negedge apb_clk);
+    #(random_range(TEST_STREAM, 100, 2000) / 1000.0);
+    apb_rst_n = 1'b0;
+    #(low_ns);
+    @(negedge apb_clk);
+    #(random_range(TEST_STREAM, 100, 2000) / 1000.0);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // both pins fall within 10 ns of each other, in either order
+  task automatic pulse_both_resets(real low_ns);
+    real core_delay;
+    real apb_delay;
+    core_delay = random_range(TEST_STREAM, 0, 10000) / 1000.0;
+    apb_delay = random_range(TEST_STREAM, 0, 10000) / 1000.0;
+    fork
+      begin
+        #(core_delay);
+        pulse_core_reset(low_ns);
+      end
+      begin
+        #(apb_delay);
+        pulse_apb_reset(low_ns);
+      end
+    join
   endtask
 
   int cycles;
@@ -345,11 +421,40 @@ module port_rules_tb;
       blocks_out++;
   end
 
+  // Input stops at a block boundary and the output is held ready. With no
+  // core reset since the start, every block taken must then leave.
+  int drained_blocks;
+
+  task automatic drain_after_apb_resets();
+    int waited;
+    draining = 1'b1;
+    ready_steady = 1'b1;
+    waited = 0;
+    while (waited < DRAIN_LIMIT && !(beat == 0 && blocks_out == blocks_sent)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (LATENCY_LIMIT) @(posedge core_clk);
+    if (beat != 0)
+      breach($sformatf("input stopped at beat %0d of a block after the APB resets", beat));
+    else if (blocks_out != blocks_sent)
+      breach($sformatf("%0d blocks were taken in and %0d left across %0d APB resets",
+                       blocks_sent, blocks_out, APB_RESETS));
+    drained_blocks = blocks_out;
+    draining = 1'b0;
+  endtask
+
   initial begin
     string figures;
     int fewest_won;
     int idle_lanes;
     int shortfalls;
+    int blocks_before_both;
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    for (int stream = 0; stream < 3; stream++)
+      random_state[stream] = (32'(seed + 1) * 32'h9E3779B9 ^ 32'(stream + 1) * 32'h85EBCA6B) | 32'h1;
 
     breaches = 0;
     beat = 0;
@@ -380,6 +485,11 @@ module port_rules_tb;
     cycles = 0;
     offered = 1'b0;
     busy_checked = 0;
+    draining = 1'b0;
+    drained_blocks = 0;
+    core_high_edges = 0;
+    apb_reset_edges = 0;
+    apb_reset_beats = 0;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     llr_valid = 1'b0;
@@ -392,14 +502,30 @@ module port_rules_tb;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
 
+    // APB resets alone in mid-traffic
+    aligned_segment();
+    for (int r = 0; r < APB_RESETS; r++) begin
+      pulse_apb_reset(RESET_NS + random_range(TEST_STREAM, 0, 20));
+      random_segments(random_range(TEST_STREAM, 300, 3000));
+    end
+    drain_after_apb_resets();
+
     // core resets in mid-traffic
     aligned_segment();
     random_segments(FIRST_RESET_CYCLE);
     for (int r = 0; r < RESETS; r++) begin
-      pulse_core_reset(RESET_NS + $urandom_range(20));
+      pulse_core_reset(RESET_NS + random_range(TEST_STREAM, 0, 20));
       if (r % 2 == 0)
         aligned_segment();
-      random_segments($urandom_range(6000, 300));
+      random_segments(random_range(TEST_STREAM, 300, 6000));
+    end
+
+    // both resets together in mid-traffic
+    for (int r = 0; r < BOTH_RESETS; r++) begin
+      aligned_segment();
+      pulse_both_resets(RESET_NS + random_range(TEST_STREAM, 0, 20));
+      blocks_before_both = blocks_out;
+      random_segments(random_range(TEST_STREAM, 1500, 4000));
     end
 
     // coverage that the rules need to mean anything
@@ -420,8 +546,16 @@ module port_rules_tb;
       $display("at most %0d of %0d lanes requested the port at once", most_requests, LANES);
       shortfalls++;
     end
-    if (resets_checked != RESETS + 1) begin
-      $display("%0d of %0d resets checked", resets_checked, RESETS + 1);
+    if (resets_checked != RESETS + BOTH_RESETS + 1) begin
+      $display("%0d of %0d core resets checked", resets_checked, RESETS + BOTH_RESETS + 1);
+      shortfalls++;
+    end
+    if (apb_reset_beats == 0) begin
+      $display("no beat moved while apb_rst_n was low");
+      shortfalls++;
+    end
+    if (blocks_out == blocks_before_both) begin
+      $display("no block left after the last pair of resets");
       shortfalls++;
     end
     if (busy_checked == 0) begin
@@ -434,9 +568,10 @@ module port_rules_tb;
       shortfalls++;
     end
 
-    figures = $sformatf("%0d grants checked, %0d contested, at most %0d requests at once, fewest contests won by a lane %0d, longest wait %0d cycles (limit %0d), gather busy after %0d offered beats, %0d resets checked over %0d held edges, %0d after all %0d memories were written, %0d blocks in and %0d out in %0d cycles",
+    figures = $sformatf("%0d grants checked, %0d contested, at most %0d requests at once, fewest contests won by a lane %0d, longest wait %0d cycles (limit %0d), gather busy after %0d offered beats, %0d core resets checked over %0d held edges, %0d after all %0d memories were written, %0d APB resets alone and %0d with a core reset, %0d core edges out of reset with apb_rst_n low and %0d beats moved in them, %0d blocks in and out across the lone ones, %0d blocks in and %0d out in %0d cycles, seed %0d",
                         grants, contested, most_requests, fewest_won, longest_wait, WAIT_LIMIT,
-                        busy_checked, resets_checked, held_edges, resets_after_writes, MEMORIES, blocks_sent, blocks_out, cycles);
+                        busy_checked, resets_checked, held_edges, resets_after_writes, MEMORIES, APB_RESETS, BOTH_RESETS,
+                        apb_reset_edges, apb_reset_beats, drained_blocks, blocks_sent, blocks_out, cycles, seed);
     if (breaches == 0 && shortfalls == 0)
       $display("PASS port-rules: %s", figures);
     else

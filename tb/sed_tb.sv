@@ -778,6 +778,8 @@ module sed_tb;
 
     case (master_state)
       MASTER_SETUP: begin
+        if (apb_judging && apb_ready === 1'b1)
+          fail($sformatf("apb_ready is high in the setup phase of a transfer to %h", apb_addr));
         transfer_clean_start = !bridge_sees_core_reset && !apb_in_reset;
         transfer_length_check = apb_quiet_edges > 40;
         apb_enable <= 1'b1;
@@ -789,8 +791,11 @@ module sed_tb;
         if (completed) begin
           if ($isunknown(apb_slverr) || (apb_write === 1'b0 && $isunknown(apb_rdata)))
             fail("apb_slverr or apb_rdata unknown at the end of a transfer");
-          if (transfer_length_check && (access_edges < 4 || access_edges > 12))
-            fail($sformatf("a transfer to %h took %0d cycles in its access phase, outside 4 to 12", apb_addr, access_edges));
+          // counted from the setup phase, which is cycle 0
+          if (access_edges < 4 && !transfer_saw_core_reset)
+            fail($sformatf("a transfer to %h ended in cycle %0d after its setup phase, before the fourth", apb_addr, access_edges));
+          if (transfer_length_check && access_edges > 12)
+            fail($sformatf("a transfer to %h took %0d cycles in its access phase, more than 12", apb_addr, access_edges));
           response_rdata = apb_rdata;
           response_slverr = apb_slverr === 1'b1;
           response_aborted = 1'b0;
@@ -1030,7 +1035,7 @@ module sed_tb;
                        n, burst_size, count_name(burst_which[n]), burst_rdata[n], burst_slverr[n], burst_lowest[n],
                        burst_highest[n]));
     end
-    $display("back-to-back burst of %0d transfers, access phases of %0d to %0d cycles", burst_size, shortest, longest);
+    $display("back-to-back burst of %0d transfers, apb_ready in cycle %0d to %0d after each setup phase", burst_size, shortest, longest);
     burst_size = 0;
   endtask
 
