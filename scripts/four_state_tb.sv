@@ -118,8 +118,11 @@ module four_state_tb;
   // stimulus
   task automatic send_block(logic [7:0] tag);
     int beat;
+    int waited;
     beat = 0;
-    while (beat < BEATS) begin
+    waited = 0;
+    while (beat < BEATS && waited < OUTPUT_TIMEOUT_CYCLES) begin
+      waited++;
       @(negedge core_clk);
       llr_valid = 1'b1;
       llr_data = {16'($urandom), 32'($urandom)};
@@ -128,6 +131,10 @@ module four_state_tb;
       @(posedge core_clk);
       if (llr_ready === 1'b1)
         beat++;
+    end
+    if (beat < BEATS) begin
+      $display("%0d of %0d input beats were taken in %0d cycles", beat, BEATS, waited);
+      failures++;
     end
     @(negedge core_clk);
     llr_valid = 1'b0;

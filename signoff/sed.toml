@@ -74,3 +74,87 @@ reason = "the bridge completes a transfer by apb_ready alone, byte address bits 
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+name = "scan_enable_tied"
+build = "tclsh tests/faults/scan_enable_tied.tcl build/flow/final.v"
+command = "make scan-shift"
+says = "FAIL scan-shift: 1 of 16 chains lost or changed bits"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "scan_input_cut"
+build = "tclsh tests/faults/scan_input_cut.tcl build/flow/final.v"
+command = "make scan-shift"
+says = "leads to 0 scan inputs or ports"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "filled_reset_removed_netlist"
+build = "tclsh tests/faults/filled_reset_removed.tcl build/flow/final.v"
+command = "make four-state"
+says = "FAIL four-state netlist"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "filled_reset_removed_rtl"
+patch = "tests/faults/filled_reset_removed.patch"
+command = "make four-state"
+says = "FAIL four-state rtl"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "gates_bypassed"
+build = "make -f tests/faults/faults.mk gates_bypassed"
+command = "make check-gating"
+says = "FAIL check-gating"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "cells_slvt"
+build = "make -f tests/faults/faults.mk cells_slvt"
+command = "make check-slvt"
+says = "FAIL check-slvt"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "cells_upsized"
+build = "make -f tests/faults/faults.mk cells_upsized"
+command = "make check-utilization"
+says = "FAIL check-utilization"
+needs = ["build/flow/1_floorplan.odb", "build/flow/final.odb"]
+
+[[fault]]
+name = "macro_turned"
+build = "make -f tests/faults/faults.mk macro_turned"
+command = "make -o build/flow/4_place.odb check-floorplan THREADS=4"
+says = "FAIL orientation"
+needs = ["build/flow/1_floorplan.odb", "build/flow/4_place.odb"]
+
+[[fault]]
+name = "pin_moved"
+build = "make -f tests/faults/faults.mk pin_moved"
+command = "make -o build/flow/4_place.odb check-floorplan THREADS=4"
+says = "FAIL pin_side"
+needs = ["build/flow/1_floorplan.odb", "build/flow/4_place.odb"]
+
+[[fault]]
+name = "fixed_priority"
+patch = "tests/faults/fixed_priority.patch"
+command = "make port-rules"
+says = "FAIL port-rules"
+
+[[fault]]
+name = "idle_toggle"
+build = "tclsh tests/faults/idle_toggle.tcl build/flow/final.v"
+command = "make power"
+says = "FAIL power: two passes"
+release = true
+needs = ["build/flow/final.v", "build/flow/7_route.spef"]
+
+[[fault]]
+name = "model_underived"
+build = "make -o build/flow/final.odb -o build/views/sed.lef -o build/views/sed.v -o build/views/sed.spef -o build/views/sed.sdc views-models VIEWS_DERATES=0"
+command = "make views-compare"
+says = "FAIL model_timing"
+needs = ["build/flow/final.odb", "build/views/sed.spef", "build/views/sed.v", "build/views/sed.sdc", "build/views/sed.lef"]

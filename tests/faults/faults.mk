@@ -1,0 +1,9 @@
+include tools/tools.mk
+
+THREADS = 4
+DATABASE_FAULTS = gates_bypassed cells_slvt cells_upsized macro_turned pin_moved
+
+.PHONY: $(DATABASE_FAULTS)
+
+$(DATABASE_FAULTS):
+	$(LAYOUT_RUN) tests/faults/$@.tcl
