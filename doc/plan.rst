@@ -609,6 +609,17 @@ the bridge. The register slices of each stream port hang from one branch
 near their edge, so that their clock arrivals stay close to the mean, which
 the port budgets count from.
 
+Skew. A scan flop that feeds another directly keeps about 20 ps of hold at
+FF: its clock to output of about 29 ps, derated early by 5%, and the scan
+input's hold of about -3 ps, less the hold uncertainty of 10 ps. The tree's
+own skew is therefore limited to 20 ps, so that skew alone never costs a
+hold buffer between two flops of the tree. The limit also keeps the port
+registers well inside the window that sign-off allows around their mean
+arrival (5% of the period or 30 ps). On-chip variation of the clock paths
+after they part comes on top and is repaired with the rest of hold. The
+clock-tree stage reports latency and skew for every gated branch and the
+lead of every SRAM clock pin, at SS and FF.
+
 SRAM clocks. Each SRAM's clock pin lies at the top of its pin edge, next to
 the band. It is taken from the tree ahead of the flip-flops that drive the
 macro's inputs, by at least 45 ps at FF (design review, R12). The macro's
@@ -676,7 +687,12 @@ west edge and ``scan_out`` leaves on the east edge. ASAP7's scan flop has only
 an inverted output, so a chain inverts at every stage, and the scan insertion
 step lists each chain's length and inversion count. The flow swaps the
 flip-flops for scan flops after the floorplan and stitches the chains by
-placement after the first global placement.
+placement after the first global placement. Once the tree is built, each
+chain keeps its flip-flops and its last stage, but takes the flip-flops of
+one leaf buffer in a row and steps from leaf to leaf in order of falling
+clock latency. A shift path inside a leaf then needs no hold buffer, and at
+a change of leaf the capturing flip-flop's clock comes no later than the
+launching one's.
 
 In shift both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high,
 every clock gate passes the clock through its test enable, both reset pins
@@ -874,8 +890,11 @@ gather's busy flag stuck low, and requires it to fail on each.
      - ``make scan-shift``
    * - four-state reset check, RTL and netlist
      - ``make four-state``
-   * - stager port order and wait, macros in reset, RTL only
+   * - stager port order and wait, macros in a core reset, decoding
+       through an APB reset, five seeds, RTL only
      - ``make port-rules``, and ``make port-rules-mutants`` on faulty copies
+   * - hand-off timing models against the block's own timing
+     - ``make views``
    * - standard-cell power of the three loads and their ratios
      - ``make power``
 
