@@ -44,3 +44,7 @@ equivalence: $(SYNTH_DIR)/sed.v
 # simulator for the project's own checks (scripts/): $(CHECK_SIM) TOP[,TOP] FILE... [+PLUSARG...],
 # with SIM_RUN in the environment
 CHECK_SIM = tools/check_sim.sh
+
+# simulator with annotated delays, for the glitch replay of scripts/power.sh:
+# $(TIMED_SIM) TOP SCOPE SDF MACROS REPORT FILE... [+PLUSARG...], with SIM_RUN in the environment
+TIMED_SIM = tools/timed_sim.sh
