@@ -160,8 +160,16 @@ port-rules:
 port-rules-mutants:
 	$(CHECK_RUN) scripts/port_rules_mutants.sh $(CHECK_OUT)/port-rules-mutants $(DESIGN_FILES)
 
+# POWER_SPAN=run takes the whole runs instead of the steady windows, and
+# POWER_DELAYS=1 adds a replay of each run with the routed delays at TT,
+# which counts glitches
+POWER_SPAN ?= window
+POWER_DELAYS ?= 0
+POWER_OUT = $(CHECK_OUT)/power$(if $(filter run,$(POWER_SPAN)),-run)
+
 power: $(CHECK_OUT)/cells.v
-	$(CHECK_RUN) scripts/power.sh $(CHECK_NETLIST) $(CHECK_DEF) '$(CHECK_SPEF)' $< $(CHECK_OUT)/power $(CHECK_BENCH)
+	$(CHECK_RUN) LAYOUT_RUN='$(LAYOUT_RUN)' TIMED_SIM='$(TIMED_SIM)' scripts/power.sh $(CHECK_NETLIST) $(CHECK_DEF) '$(CHECK_SPEF)' $< \
+	  $(POWER_OUT) $(POWER_SPAN) $(POWER_DELAYS) $(CHECK_BENCH)
 
 # worst paths by class
 # Setup at SS and hold at FF on the routed design, its hold buffers by the
