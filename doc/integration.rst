@@ -51,8 +51,10 @@ Views
        layout, so the port budgets name their reference registers and no
        file outside the view is sourced
    * - ``sed_scan.txt``
-     - the scan chains with their lengths, inversions, clocks and end flip-flops
-     - a copy of the stitching report, ``build/flow/reports/scan_chains.txt``
+     - the scan chains with their lengths, inversions, clock leaves and end
+       flip-flops
+     - a copy of the report of the chain order after the clock tree,
+       ``build/flow/reports/scan_chains_ordered.txt``
    * - ``check.txt``
      - the hash of the routed DEF and the results of the checks below
      - ``make views``
@@ -68,7 +70,8 @@ comparison of the models with the block.
 
 The first line of ``sed.lef``, ``sed_ss.lib`` and ``sed_ff.lib`` is a comment
 that names ``make views``. The three files hold no date or path. Two runs of
-``make views`` on the database of sign-off run r09 gave equal files.
+``make views`` on the database of sign-off run r09 gave equal files, and
+the committed copies in ``views/`` equal those that run r12 rebuilt.
 
 The netlist holds every logic cell, clock buffer and hold buffer of the
 layout. Fill (``FILLER*``) and tap (``TAPCELL_ASAP7_75t_L``) cells are left
@@ -135,11 +138,10 @@ carry no signals over the block.
 The static IR drop of the block is limited to 3% per rail at TT (21 mV),
 with each SRAM taken at 6 mW. That limit applies to this level alone. In the
 chip the drop of the top level's grid down to the block's straps adds to the
-block's own, so the chip's budget must leave the block its 3%. The last
-complete sign-off run (report ``build/signoff/sed/report.json``, check
-``ir``) found 1.742% (12.2 mV) on ``VDD`` and 1.635% (11.4 mV) on ``VSS``,
-with ideal supplies on every M9 strap. The SRAMs' power in that figure rests
-on an assumed 6 mW each, so the figure is an estimate.
+block's own, so the chip's budget must leave the block its 3%. The closing
+sign-off run r12 (check ``ir``) found 2.14% (15.0 mV), with the supplies fed
+at the block's M9 straps. The SRAMs' power in that figure rests on an
+assumed 6 mW each, so the figure is an estimate.
 
 M7 track ownership
 ------------------
@@ -248,7 +250,7 @@ SRAMs' delays and checks. The model writer applies them to the setup, hold
 and clock checks but not to the arcs from a clock to an output. ``make
 views`` therefore scales each of those arcs by the ratio of the block's
 derated arrival at that output to its nominal one, for each edge and for
-early and late apart. On the r09 layout that ratio is 1.05 late and 0.95
+early and late apart. On the r12 layout that ratio is 1.05 late and 0.95
 early at every output, because no path to an output passes an SRAM. The
 clock tree path arcs stay nominal, because the chip balances its tree
 against them.
@@ -270,9 +272,9 @@ behind it, whereas in the block's own timing the wire's resistance shields
 part of that capacitance from the driver. A driver at the top level
 therefore sees a larger load on the model, and its signal arrives later than
 in the block. That makes the model's hold check optimistic and its setup
-check pessimistic. On the r09 layout, with the constraints' driving cell
-(``BUFx2_ASAP7_75t_L``) at the port, the hold check of ``llr_tag[3]``, whose
-wire carries 14.9 fF, was 7.1 ps optimistic at SS and 6.3 ps at FF.
+check pessimistic. On the r12 layout, with the constraints' driving cell
+(``BUFx2_ASAP7_75t_L``) at the port, the hold check of ``llr_tag[1]`` was
+6.8 ps optimistic at SS before the guard band.
 
 ``make views`` therefore compares each model with the block before it hands
 the model over, as described below, and moves every check and arc in which
@@ -282,7 +284,7 @@ arc or an earlier early arc. A guard band over 10 ps stops the views,
 because the wires alone cannot account for it. The guard band is measured
 with the constraints' driving cell. A weaker driver at the chip level, or a
 long wire of its own ahead of the pin, gives a larger difference, and a
-stronger driver a smaller one. The largest guard bands on the r09 layout
+stronger driver a smaller one. The largest guard bands on the r12 layout
 were these (``build/views/check/pads.txt`` lists every one).
 
 .. list-table::
@@ -294,20 +296,20 @@ were these (``build/views/check/pads.txt`` lists every one).
      - FF
    * - ``llr_tag``
      - hold
-     - 7.1 ps
-     - 6.3 ps
+     - 6.8 ps
+     - 6.1 ps
    * - ``scan_in[14:0]``
      - hold
-     - 5.2 ps
-     - 4.8 ps
+     - 6.3 ps
+     - 5.3 ps
    * - every other input
      - setup or hold
-     - 0.8 ps at most
+     - 1.0 ps at most
      - 0.5 ps at most
    * - every output
      - latest or earliest arrival
      - 0.7 ps at most
-     - 0.3 ps at most
+     - 0.4 ps at most
 
 Comparison with the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +339,7 @@ rebuild. Its relative allowance of 1% is not used, because it would allow
 ``build/views/timing.txt`` and its result lines to ``check.txt``.
 
 The table below gives the figures of ``make views`` on the routed database
-of sign-off run r09 (``final.def`` with SHA-256 879a7d0f36f8...), with the
+of the closing sign-off run r12 (``final.def`` with SHA-256 7d6f7a883f30...), with the
 constraints' driving cell at the ports. Each figure is that of the worst
 port of its group. The last column is the largest amount by which the model
 was more optimistic than the block at any port of the group, at either
@@ -356,149 +358,149 @@ was.
      - most optimistic
    * - ``llr_valid``, ``llr_data``, ``llr_tag``, ``llr_last``
      - setup
-     - 110.1 ps
-     - 110.2 ps
-     - 37.3 ps
-     - 37.4 ps
+     - 59.2 ps
+     - 59.3 ps
+     - 8.4 ps
+     - 8.5 ps
      - 0.0 ps
    * -
      - hold
-     - 285.5 ps
-     - 285.6 ps
-     - 179.2 ps
-     - 179.3 ps
+     - 305.2 ps
+     - 305.3 ps
+     - 198.4 ps
+     - 198.4 ps
      - 0.0 ps
    * - ``llr_ready``
      - latest
-     - 749.9 ps
-     - 750.4 ps
-     - 458.8 ps
-     - 459.1 ps
-     - -0.3 ps
+     - 774.2 ps
+     - 774.3 ps
+     - 480.8 ps
+     - 480.8 ps
+     - 0.0 ps
    * -
      - earliest
-     - 494.6 ps
-     - 494.5 ps
-     - 290.2 ps
-     - 290.1 ps
+     - 521.0 ps
+     - 520.9 ps
+     - 310.4 ps
+     - 310.3 ps
      - 0.0 ps
    * - ``ext_valid``, ``ext_data``, ``ext_tag``, ``ext_index``, ``ext_last``
      - latest
-     - 664.8 ps
-     - 665.0 ps
-     - 400.6 ps
-     - 401.0 ps
+     - 669.1 ps
+     - 669.4 ps
+     - 409.0 ps
+     - 409.3 ps
      - 0.0 ps
    * -
      - earliest
-     - 485.0 ps
-     - 485.0 ps
-     - 287.0 ps
-     - 287.0 ps
+     - 514.1 ps
+     - 514.1 ps
+     - 301.2 ps
+     - 301.1 ps
      - 0.0 ps
    * - ``ext_ready``
      - setup
-     - -59.6 ps
-     - -59.6 ps
-     - -49.4 ps
-     - -49.4 ps
+     - -74.5 ps
+     - -74.5 ps
+     - -55.5 ps
+     - -55.4 ps
      - -0.1 ps
    * -
      - hold
-     - 269.8 ps
-     - 269.9 ps
-     - 174.0 ps
-     - 174.1 ps
+     - 299.4 ps
+     - 299.4 ps
+     - 190.8 ps
+     - 190.9 ps
      - 0.0 ps
    * - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``, ``apb_wdata``
      - setup
-     - 220.1 ps
-     - 220.1 ps
-     - 116.0 ps
-     - 116.0 ps
+     - 225.2 ps
+     - 225.3 ps
+     - 116.9 ps
+     - 116.9 ps
      - 0.0 ps
    * -
      - hold
-     - 31.0 ps
-     - 31.0 ps
-     - 26.4 ps
-     - 26.4 ps
+     - 46.4 ps
+     - 46.4 ps
+     - 33.8 ps
+     - 33.8 ps
      - 0.0 ps
    * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
      - latest
-     - 426.2 ps
-     - 426.4 ps
-     - 234.3 ps
-     - 234.3 ps
+     - 432.3 ps
+     - 432.4 ps
+     - 234.1 ps
+     - 234.2 ps
      - 0.0 ps
    * -
      - earliest
-     - 202.5 ps
-     - 202.5 ps
-     - 110.0 ps
-     - 110.0 ps
+     - 200.0 ps
+     - 199.9 ps
+     - 110.3 ps
+     - 110.2 ps
      - 0.0 ps
    * - ``scan_in[14:0]``
      - setup
-     - -117.1 ps
-     - -117.1 ps
-     - -74.2 ps
-     - -73.9 ps
+     - -91.4 ps
+     - -91.4 ps
+     - -74.8 ps
+     - -74.6 ps
      - 0.0 ps
    * -
      - hold
-     - 313.6 ps
-     - 313.7 ps
-     - 184.7 ps
-     - 184.7 ps
+     - 329.9 ps
+     - 330.0 ps
+     - 201.5 ps
+     - 201.6 ps
      - 0.0 ps
    * - ``scan_out[14:0]``
      - latest
-     - 769.7 ps
-     - 769.7 ps
-     - 429.5 ps
-     - 429.5 ps
+     - 747.1 ps
+     - 747.2 ps
+     - 432.6 ps
+     - 432.6 ps
      - 0.0 ps
    * -
      - earliest
-     - 493.1 ps
-     - 493.0 ps
-     - 289.4 ps
-     - 289.3 ps
+     - 488.5 ps
+     - 488.5 ps
+     - 288.7 ps
+     - 288.7 ps
      - 0.0 ps
    * - ``scan_in[15]``
      - setup
-     - 21.0 ps
-     - 21.0 ps
-     - 9.3 ps
-     - 9.3 ps
+     - 14.3 ps
+     - 14.3 ps
+     - 7.9 ps
+     - 8.0 ps
      - 0.0 ps
    * -
      - hold
-     - 44.7 ps
-     - 44.7 ps
-     - 22.9 ps
-     - 23.0 ps
+     - 40.7 ps
+     - 40.8 ps
+     - 24.4 ps
+     - 24.5 ps
      - -0.1 ps
    * - ``scan_out[15]``
      - latest
-     - 356.6 ps
-     - 356.7 ps
-     - 208.4 ps
-     - 208.4 ps
+     - 353.9 ps
+     - 353.9 ps
+     - 206.8 ps
+     - 206.9 ps
      - 0.0 ps
    * -
      - earliest
-     - 304.3 ps
-     - 304.3 ps
-     - 176.7 ps
-     - 176.7 ps
-     - 0.0 ps
+     - 302.0 ps
+     - 301.9 ps
+     - 175.5 ps
+     - 175.4 ps
+     - -0.1 ps
 
 At each corner 408 port checks were compared, each with ideal transitions
 and with the driving cell. The 33 inputs that no register reads have no check
 in either, and no check of the block was missing in a model. With ideal
-transitions a model is pessimistic by its guard band, up to 7.1 ps at the
+transitions a model is pessimistic by its guard band, up to 6.8 ps at the
 hold checks of ``llr_tag`` at SS.
 
 The comparison was seen to fail on models written without the derates and

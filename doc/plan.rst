@@ -759,17 +759,23 @@ them with measured figures, which the run records keep.
      - about 1,110 cycles from the first input beat to the last output beat,
        against the 1,200 that the interface promises
    * - cells
-     - about 50,000 synthesized, of which about 16,000 flip-flops, with about
-       4,400 hold buffers for scan and 1,000 clock buffers
-     - 55,000 to 57,000 placed (design review, R14)
+     - about 53,000 synthesized, of which about 17,300 flip-flops, with
+       about 1,700 clock buffers, 2,800 hold buffers, 100 port buffers and
+       1,600 other repair cells and ties
+     - about 59,000 placed standard cells, and 3,400 tap cells
 
 The first synthesis gave 53,220 cells with 17,313 flip-flops and about
 8,800 um2 of standard cells (run ``r01_synth``). The stager came out at
 about 11,000 cells against 5,000 planned, mostly its read-ahead buffers. A
 ninth lane would add about 5,000 cells and a tenth SRAM and move the count
 further from the planned size, so ``LANES`` is 8. The routed block holds
-64,258 cells (run ``r04_signoff``), of which about 8,400 are hold buffers,
-mostly on scan-in paths, against the 4,400 estimated above.
+64,258 cells (run ``r04_signoff``), of which about 8,400 were hold buffers,
+mostly on scan-in paths. Ordering the chains by clock leaf after the tree
+and repairing only the ends that miss the margin brought the hold buffers
+to 2,751 and the block to 59,130 placed cells (run ``r12_signoff``), the
+figure in the row above. The locked ``cells`` of 100,000 is the ceiling of
+sign-off's size check, set at twice the planned size because synthesis
+settings alone move the count by about half.
 
 Verification
 ------------

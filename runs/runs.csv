@@ -7,3 +7,6 @@ r05_signoff,2026-12-23,3bffa3d,sign-off,+109.5,0,+11.1 (FF),0,0,65254,11391,whol
 r07_mutant_tests,2026-12-23,392ce7a,bench and own checks,,,,,,,,"mutants 27 of 30 after the backpressure rounds; port-rules check for the three port-invisible survivors; stager wait bound corrected to ten cycles"
 r08_signoff,2026-12-23,05dd8ce,sign-off,+109.5,0,+11.1 (FF),0,0,65254,11391,"whole sign-off: SIGNOFF PASS, lock included; mutants 27 of 30"
 r09_signoff,2026-12-23,6da4ca7,sign-off,+109.5,0,+11.1 (FF),0,0,65254,11391,"whole sign-off: SIGNOFF PASS, lock included; coverage 100% lines and branches"
+r10_hold_clock_tree,2026-12-23,57e9f24,sign-off timing only,+122.1,0,+7.0 (FF),0,,59130,11000,"chains ordered by clock leaf after the tree, tree skew limit 20 ps, hold repair of missed ends only: 2,751 hold buffers against 9,389"
+r11_power,2026-12-23,6da4ca7,power on r09's layout,,,,,,,,"project power reconciled with sign-off (22.57 against 22.79 mW over the whole run); glitches +16% at two passes"
+r12_signoff,2026-12-23,c976129,sign-off,+122.1,0,+7.0 (FF),0,0,59130,11000,"make signoff from a fresh clone: SIGNOFF PASS, lock with the die area goal, rebuilt views and faults"
