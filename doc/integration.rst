@@ -652,35 +652,70 @@ abstract without the pin ``llr_last``, and the corner check on an FF model
 that was a copy of the SS model. The comparison with the block failed on
 models without the derates, as the section "Timing models" describes.
 
+Power
+-----
+
+The specification's power figures are standard-cell power at TT, from the
+testbench's three loads on the final netlist with the routed parasitics,
+over the steady window that each run prints. They come from ``make power``
+on the layout of the closing run r12 (commit c976129, ``final.def`` with
+SHA-256 7d6f7a883f30...), with zero-delay activity.
+
+.. list-table:: Standard cells at TT, mW
+   :header-rows: 1
+
+   * - group
+     - two passes (``+test=workload``)
+     - one pass (``+test=onepass``)
+     - idle, clocks running (``+test=idle``)
+   * - clock
+     - 10.641
+     - 6.402
+     - 1.449
+   * - sequential
+     - 12.435
+     - 6.944
+     - 0.951
+   * - combinational
+     - 6.667
+     - 3.640
+     - 0.185
+   * - standard cells
+     - 29.743
+     - 16.986
+     - 2.585
+   * - of which leakage
+     - 0.095
+     - 0.098
+     - 0.106
+   * - share of two passes
+     -
+     - 57.1%, limit 60%
+     - 8.7%, limit 15%
+
+Leakage is counted within the three groups. The SRAMs are not part of these
+figures. Their own analysis gives 22.9, 14.6 and 3.6 mW for the three loads,
+and the IR drop check takes each SRAM at an assumed 6 mW instead, so every
+figure that includes the SRAMs is an estimate.
+
+Glitches are not counted in the table. ``make power POWER_DELAYS=1`` replays
+each load on the netlist with the routed delays at TT and counts them
+(``runs/r11_power.rst``): on r09's layout they added 16% at two passes and
+lowered both ratios, to 56.8% and 7.7%. Pulses shorter than a cell's delay,
+glitches inside the SRAMs, other corners and crosstalk are not counted.
+
+Sign-off's own power check, on the whole two-pass run rather than its
+steady window and with its own two-state activity, gave 98.3 mW in r12, of
+which 74.1 mW are the SRAMs (their analysis and the assumed 6 mW each) and
+24.2 mW the standard cells. ``runs/r11_power.rst`` reconciles the two
+figures.
+
 Sign-off state
 --------------
 
-The block is not signed off. The last complete sign-off run (report
-``build/signoff/sed/report.json``) ended with SIGNOFF FAIL. Its ``inputs``
-name the DEF it judged by hash, which ``check.txt`` gives for the views. Its
-failing checks were these.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - finding in that report
-   * - ``gatesim``
-     - ``+test=apb`` fails on the synthesized and the final netlist, where a
-       burst of 14 transfers had 1 idle cycle.
-   * - ``slack``
-     - Hold in mode ``shift`` fails at SS, TT and FF. The worst is -0.124 ns
-       at SS from ``core_rst_n`` to ``u_lane[5].credits[0]``, and 453
-       endpoints miss at SS. Output hold in ``shift`` misses by 0.033 ns at
-       ``ext_valid``.
-   * - ``drc``
-     - There are 895 markers of rule M6.W.2 and 100 of rule V7.M7.EN.1, which
-       stock blocks do not have.
-   * - ``record``
-     - ``runs/signoff.csv`` has no row for the run.
-
-In the same run the functional mode met setup and hold at SS, TT and FF,
-with a worst hold slack of 0.0078 ns at FF, and the IR drop check passed with
-the figures given above. Every path through an SRAM rests on the macro's
-typical view and is an estimate. Until the block signs off, the views are
-those of the best routed database and change with each new layout.
+The block is signed off. The closing run r12 (``runs/r12_signoff.rst``),
+``make signoff`` in a fresh clone of commit c976129, gave SIGNOFF PASS with
+the lock compared, and the own checks passed after it. Its report names the
+DEF it judged by hash, the same that ``check.txt`` gives for the views. The
+paths through the SRAMs rest on the macro's typical view and are estimates.
+The views listed above are those of that run.

@@ -209,4 +209,26 @@ new layout, before the whole run: setup +122.1 ps at SS (r09: +109.5), hold
 own clock report reads 32.7 ps of skew at FF and 52.4 ps at SS over the
 core flip-flops, against 36.1 and 47.6 in r09; the tree stage itself
 reports 19.0 ps. The rest comes from gates, routing and the repairs. The
-power figures before and after are in ``r11_power.rst``.
+whole sign-off ``r12_signoff`` on the same layout gave the same slacks.
+
+.. list-table:: Power at TT, standard cells, ``make power`` with the reconciled report (``r11_power.rst``), zero delay, mW
+   :header-rows: 1
+
+   * - load
+     - r09's layout
+     - this layout
+   * - two passes
+     - 28.065 (clock 8.408)
+     - 29.743 (clock 10.641)
+   * - one pass
+     - 16.034, 57.1%
+     - 16.986, 57.1%
+   * - idle
+     - 2.499, 8.9%
+     - 2.585, 8.7%
+
+The hold buffers that went took about 0.6 mW of combinational power, but
+the bounded tree's 414 more buffers and its longer branches added 2.2 mW
+of clock power, so the block spends 1.7 mW more at two passes and the
+ratios hardly move. The limit was kept for the skew it guarantees. A
+routed tree without it was not tried, so its saving is not known.
