@@ -700,9 +700,10 @@ figure that includes the SRAMs is an estimate.
 
 Glitches are not counted in the table. ``make power POWER_DELAYS=1`` replays
 each load on the netlist with the routed delays at TT and counts them
-(``runs/r11_power.rst``): on r09's layout they added 16% at two passes and
-lowered both ratios, to 56.8% and 7.7%. Pulses shorter than a cell's delay,
-glitches inside the SRAMs, other corners and crosstalk are not counted.
+(``runs/r11_power.rst``). On r12's layout that gave 34.480, 19.547 and
+2.586 mW, so glitches add 16% at two passes and the ratios fall to 56.7% and
+7.5%. Pulses shorter than a cell's delay, glitches inside the SRAMs, other
+corners and crosstalk are not counted.
 
 Sign-off's own power check, on the whole two-pass run rather than its
 steady window and with its own two-state activity, gave 98.3 mW in r12, of

@@ -301,7 +301,32 @@ Proposals
      - up to -0.85 mW: one pass 55.8%, idle 6.1%
      - RTL, which is frozen, and no limit requires it
 
-Of these, the SPEF and the scan order were taken up in the flow
+On the closing layout
+---------------------
+
+On the layout of ``r12_signoff`` (``r10_hold_clock_tree.rst``) the same
+report gave these figures, standard cells at TT over the steady windows.
+
+.. list-table:: mW
+   :header-rows: 1
+
+   * - activity
+     - two passes
+     - one pass
+     - idle
+   * - zero delay
+     - 29.743
+     - 16.986 (57.1%)
+     - 2.585 (8.7%)
+   * - with delays
+     - 34.480
+     - 19.547 (56.7%)
+     - 2.586 (7.5%)
+
+Every replay matched the recorded outputs (4,946, 5,581 and 7,245 samples)
+with no timing check fired.
+
+Of the proposals, the SPEF and the scan order were taken up in the flow
 (``r10_hold_clock_tree.rst``). The others are left open.
 
 Not done
