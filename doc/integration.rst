@@ -77,6 +77,46 @@ The netlist holds every logic cell, clock buffer and hold buffer of the
 layout. Fill (``FILLER*``) and tap (``TAPCELL_ASAP7_75t_L``) cells are left
 out. A netlist for LVS with supply connections is not among the views.
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 1721f34. Its views were rebuilt by ``make signoff`` in
+a fresh clone of that commit (run ``r13_release``), and their SHA-256 sums
+are these. The GDS, netlist, parasitics and constraints are not committed,
+so ``make views`` on that commit gives them again. The committed files in
+``views/`` equal the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``sed.gds``
+     - c5288d05d086dabd1a30187edc0e4424dc0354c2cccd955eaa6dfb312553242a
+   * - ``sed.lef``
+     - 5d6e1185afeb85653c4c11b64a078874b66601921660c84f9c46350117365de2
+   * - ``sed_ss.lib``
+     - fd779dd04ca98adee6c4d904c6a02d57d2639015381878704a0a112ae407ccc0
+   * - ``sed_ff.lib``
+     - 9f99edcc8389efd739f2af27e1010ef469b4ac42b674e86b4c24876eb7f2b409
+   * - ``sed.v``
+     - dc576a5d3874c59c86dd38c747c456cd4c502a3dc62ae165a5e09940ce6e4a09
+   * - ``sed.spef``
+     - d46965fd273f646d7cedead4c2c656a716dd3e0ce11c42ebc596c8a6b75abf0d
+   * - ``sed.sdc``
+     - 2d5e58b3b4864fbd3d2a43540298072f1d91247cca589ee1513f5dc41745c895
+   * - ``sed_scan.txt``
+     - 8134b9a703242b4a5f255008881ac0d37ced743b5dfe005b0f13530716f89c78
+   * - routed DEF (not a view)
+     - 7d6f7a883f30d6005bf47bcccc2328baca712a9bc0a1c2c0422af1ecca33e226
+
+The models leave out the clock uncertainty, the port budgets, the ports'
+driving cells and loads, and scan shift (section "Timing models"). Every
+figure that involves an SRAM rests on the macro's typical-only view and is
+an estimate: the timing of the paths into and out of the SRAMs in the
+models and in sign-off, the static IR drop, which takes each SRAM at 6 mW,
+and any power figure that includes the SRAMs.
+
 Outline and pins
 ----------------
 

@@ -10,3 +10,4 @@ r09_signoff,2026-12-23,6da4ca7,sign-off,+109.5,0,+11.1 (FF),0,0,65254,11391,"who
 r10_hold_clock_tree,2026-12-23,57e9f24,sign-off timing only,+122.1,0,+7.0 (FF),0,,59130,11000,"chains ordered by clock leaf after the tree, tree skew limit 20 ps, hold repair of missed ends only: 2,751 hold buffers against 9,389"
 r11_power,2026-12-23,6da4ca7,power on r09's layout,,,,,,,,"project power reconciled with sign-off (22.57 against 22.79 mW over the whole run); glitches +16% at two passes"
 r12_signoff,2026-12-23,c976129,sign-off,+122.1,0,+7.0 (FF),0,0,59130,11000,"make signoff from a fresh clone: SIGNOFF PASS, lock with the die area goal, rebuilt views and faults"
+r13_release,2026-12-23,1721f34,release,+122.1,0,+7.0 (FF),0,0,59130,11000,"release 1.0: make signoff from a fresh clone and signoff run --release both passed; DRC seeds 2 to 5 clean"
