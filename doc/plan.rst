@@ -452,6 +452,16 @@ initialisation and sign-off count it, with cell area counted after the scan
 flops are swapped in (design review, R9). The width follows from the macro
 row and the height from 52% utilization.
 
+The outline was frozen with the RTL at release 1.0 and is a committed figure
+since: a die of 353.646 by 198.180 um and a core of 349.326 by 193.860 um
+(2.16 um margins). The floorplan stage no longer sizes the core from the
+netlist. It fails when the macro row is wider than the core, or when the
+cells after the scan swap need more than the placer's density (62%) of the
+37,622 um2 above the macro row, and it reports utilization only as a figure
+(51.97% for the release 1.0 netlist, where the cells take 26.7% of that
+area). A netlist with 40,000 unconnected flops added (fault
+``netlist_oversized``) stops the stage at 65.5%.
+
 Macro row. The nine macros stand unrotated in one row along the south edge,
 in data-flow order from west to east: the stager, then lanes 0 to 7. They are
 mirrored in pairs so that their pin edges face each other across a routing

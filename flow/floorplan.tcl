@@ -45,14 +45,14 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     set x [snap_up [expr {$x + $channel_width}] $site_width]
   }
 }
-set core_width [snap_up $x $site_width]
-set core_height [snap_up [expr {($cell_area + $macro_area) / ($target_utilization * $core_width)}] $row_height]
-puts [format "outline: cells %.0f um2 after scan swap, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set row_width [snap_up $x $site_width]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {$row_width > $core_width + 1e-6} {
+  error [format "the macro row takes %.3f um, the core is %.3f um wide" $row_width $core_width]
+}
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -115,6 +115,20 @@ foreach {left right} $edges {
     odb::dbBlockage_create $block $left [$core yMin] $right $row_top
     puts [format "channel %.3f to %.3f um" [um $left] [um $right]]
   }
+}
+
+# The band of the macro row holds no cells, so the netlist must fit in the
+# rest of the core at the placer's density.
+set free_area [expr {[um [$core dx]] * ([um [$core yMax]] - [um $row_top])}]
+set used_pct [expr {100.0 * $cell_area / $free_area}]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2 after scan swap, macros %.0f um2, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "cells take %.1f%% of the %.0f um2 above the macro row, the placer's density is %.0f%%" \
+  $used_pct $free_area [expr {100.0 * $place_density}]]
+if {$used_pct > 100.0 * $place_density} {
+  error [format "the netlist does not fit the outline: cells take %.1f%% of the area above the macro row, over the placer's density of %.0f%%" \
+    $used_pct [expr {100.0 * $place_density}]]
 }
 
 # scan flops replace the plain ones before anything is placed

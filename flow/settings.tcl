@@ -36,7 +36,10 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASR
 set static_inputs {test_mode scan_en core_rst_n apb_rst_n}
 
 # floorplan
-set target_utilization 0.52
+# The outline was frozen with the RTL. It was sized from the macro row and
+# from 52% utilization of the netlist then, and a later netlist only has to
+# fit in it at the placer's density.
+set die_size {353.646 198.180}
 set core_margin 2.16
 set channel_width 10.0
 set macro_halo 2.16

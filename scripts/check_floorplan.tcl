@@ -22,9 +22,9 @@ proc finish {} {
   exit [expr {$::failed > 0}]
 }
 
-# Utilization as the floorplan defines it: cells, after the scan swap, and
-# macros over the core. One session reads one database, so this part runs
-# on its own.
+# The frozen outline, and utilization as the floorplan defines it (cells,
+# after the scan swap, and macros over the core) as a figure. One session
+# reads one database, so this part runs on its own.
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
   read_db $out_dir/1_floorplan.odb
   set block [ord::get_db_block]
@@ -40,8 +40,11 @@ if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
   }
   set core [$block getCoreArea]
   set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
-  result [expr {abs($utilization - 100.0 * $target_utilization) <= 0.5}] utilization \
-    [format "%.2f%% at the floorplan, target %.0f%%" $utilization [expr {100.0 * $target_utilization}]]
+  lassign $die_size die_width die_height
+  set die [$block getDieArea]
+  result [expr {[$die dx] == [dbu $die_width] && [$die dy] == [dbu $die_height]}] outline \
+    [format "die %.3f x %.3f um, frozen at %.3f x %.3f um; utilization %.2f%% at the floorplan" \
+      [um [$die dx]] [um [$die dy]] $die_width $die_height $utilization]
   result [expr {$plain == 0}] scan_swap "$plain flops without a scan twin in place"
   finish
 }

@@ -3,9 +3,8 @@ source flow/common.tcl
 
 # Utilization is cell and macro area over the core, with cells counted as
 # the floorplan's initialisation counts them: after the scan swap, without
-# taps and end caps. The specification's starting figure applies to the
-# floorplan's database, and a later database is only reported.
-set tolerance_pct 0.5
+# taps and end caps. It is a measurement, since the outline is frozen. The
+# floorplan's database must have the frozen outline.
 
 set database $::env(CHECK_DB)
 if {![file readable $database]} {
@@ -50,7 +49,11 @@ if {[info exists ::env(CHECK_REPORT_ONLY)]} {
   puts "note check-utilization: $figures"
   exit 0
 }
-set target_pct [expr {100.0 * $target_utilization}]
-set verdict [expr {abs($utilization - $target_pct) <= $tolerance_pct ? "PASS" : "FAIL"}]
-puts [format "%s check-utilization: %s, target %.0f%% within %.1f points" $verdict $figures $target_pct $tolerance_pct]
+lassign $die_size die_width die_height
+set die [$block getDieArea]
+set outline_ok [expr {[$die dx] == [dbu $die_width] && [$die dy] == [dbu $die_height] &&
+  [$core dx] == [dbu [expr {$die_width - 2 * $core_margin}]] && [$core dy] == [dbu [expr {$die_height - 2 * $core_margin}]]}]
+set verdict [expr {$outline_ok ? "PASS" : "FAIL"}]
+puts [format "%s check-utilization: %s; die %.3f x %.3f um, frozen outline %.3f x %.3f um" \
+  $verdict $figures [um [$die dx]] [um [$die dy]] $die_width $die_height]
 exit [expr {$verdict ne "PASS"}]

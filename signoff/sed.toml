@@ -118,11 +118,18 @@ says = "FAIL check-slvt"
 needs = ["build/flow/final.odb"]
 
 [[fault]]
-name = "cells_upsized"
-build = "make -f tests/faults/faults.mk cells_upsized"
+name = "outline_resized"
+build = "make -f tests/faults/faults.mk outline_resized"
 command = "make check-utilization"
 says = "FAIL check-utilization"
 needs = ["build/flow/1_floorplan.odb", "build/flow/final.odb"]
+
+[[fault]]
+name = "netlist_oversized"
+build = "python3 tests/faults/netlist_oversized.py build/synth/sed.v"
+command = "make -o build/synth/sed.v build/flow/1_floorplan.odb THREADS=4"
+says = "does not fit the outline"
+needs = ["build/synth/sed.v", "build/flow/1_floorplan.odb"]
 
 [[fault]]
 name = "macro_turned"

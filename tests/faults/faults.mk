@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 THREADS = 4
-DATABASE_FAULTS = gates_bypassed cells_slvt cells_upsized macro_turned pin_moved
+DATABASE_FAULTS = gates_bypassed cells_slvt outline_resized macro_turned pin_moved
 
 .PHONY: $(DATABASE_FAULTS)
 
