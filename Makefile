@@ -9,7 +9,11 @@ FLOW_NETLIST ?= build/synth/sed.v
 FLOW_SDC ?= constraints/sed_flow.sdc
 export FLOW_OUT FLOW_NETLIST FLOW_SDC
 
-FLOW_COMMON = flow/settings.tcl flow/common.tcl
+# FLOW_SETTINGS names a Tcl file of settings that override flow/settings.tcl,
+# for a variant in a FLOW_OUT of its own
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS)
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 
 # A stage runs again when the content of its scripts, settings or input

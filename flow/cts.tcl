@@ -97,7 +97,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set tree_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers]
+foreach {option value} [list -max_skew $clock_max_skew -sink_clustering_buffer $clock_leaf_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter] {
+  if {$value ne ""} {
+    lappend tree_args $option $value
+  }
+}
+puts "clock tree: $tree_args"
+clock_tree_synthesis {*}$tree_args
 report_cts -out_file $report_dir/cts.rpt
 estimate_parasitics -placement
 
@@ -149,7 +157,7 @@ proc distance {inst net} {
 # lead breaks hold at the registers that capture its read data. Of the taps
 # near the SRAM, the one with the smallest lead at FF above the aim is taken,
 # or the largest lead where none reaches the aim.
-set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach macro [macros_in_row_order] {
   set pin [$macro findITerm $sram_clock_pin]
   set name [$macro getName]
@@ -226,3 +234,4 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 save_stage 6_cts
+write_verilog -remove_cells [list $tap_master] $out_dir/6_cts.v

@@ -110,6 +110,11 @@ set fast_libs [string map {_SS_ _FF_} $slow_libs]
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# empty: the tree builder's own choice
+set clock_leaf_buffer ""
+set clock_cluster_size ""
+set clock_cluster_diameter ""
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # A flop that feeds another directly keeps about 20 ps of hold at FF after
 # the early derate and the hold uncertainty, so the tree's own skew is held
 # to that. It also keeps the port registers well inside 30 ps of the mean.
@@ -131,3 +136,8 @@ set slvt_limit_pct 32
 # finish
 set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# a variant of the flow in a build folder of its own
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
