@@ -60,7 +60,7 @@ early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/sed.toml --early $(FLOW_OUT)/4_place.def --out build/signoff-early
 
 # what CI runs on every landing
-ci: model ci-signoff port-rules port-rules-mutants place check-floorplan ci-equivalence early
+ci: model ci-signoff formal port-rules port-rules-mutants place check-floorplan ci-equivalence early
 
 model:
 	cd model && python3 check_model.py 120
@@ -163,6 +163,17 @@ port-rules:
 # the same check on copies of the RTL with known faults, outside CI
 port-rules-mutants:
 	$(CHECK_RUN) scripts/port_rules_mutants.sh $(CHECK_OUT)/port-rules-mutants $(DESIGN_FILES)
+
+# Each gate listed in tests/formal/hold.py must close only on edges at which
+# its registers would keep their value. FORMAL_ARGS can add --base REV, which
+# checks the ungated RTL of a revision, or --enable GATE=EXPRESSION, which
+# tries another enable.
+FORMAL_ARGS ?=
+
+.PHONY: formal
+
+formal:
+	python3 tests/formal/hold.py $(CHECK_OUT)/formal $(FORMAL_ARGS)
 
 # POWER_SPAN=run takes the whole runs instead of the steady windows, and
 # POWER_DELAYS=1 adds a replay of each run with the routed delays at TT,

@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before design work began,
 for faults in ordinary operation, at limits, on errors and mode changes, and
 against its budgets. Each finding was shown by a failing case. Rows R1 to R15
 come from the review of the architecture, and rows S1 and S2 from a second
-review of the plan. The plan ("Plan of the sed block") carries every fix. The
-last column names the run, check or script that covers each finding, and a
-test marked as planned does not exist yet.
+review of the plan. Row P1 comes from the analysis of idle power on the
+released layout (run r12). The plan ("Plan of the sed block") carries every
+fix. The last column names the run, check or script that covers each
+finding, and a test marked as planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,21 @@ test marked as planned does not exist yet.
        stable. The minimum reset lengths of 40 ns include these cycles. With
        no asynchronous reset left, every flip-flop goes on a scan chain.
      - ``+test=resets +seed=2``, ``+test=apb``, sign-off's crossings check
+   * - P1
+     - Idle floor, registers on the free clock. On r12's layout 811 of 17,313
+       flip-flops ran on the free clock (``make check-gating``) and took
+       every edge of ``+test=idle``, whose standard-cell power was 2.585 mW,
+       8.7% of two passes (``make power``). Among them were each stager
+       lane's block-read, request, credit and buffer-count registers and each
+       gather lane's link valid and counts, whose update conditions are all
+       false in an idle decoder.
+     - low
+     - Each stager lane has a gate for its block reads and one for its
+       requests, credits and buffer counts, and each gather lane one for its
+       link valid and counts, 472 flip-flops in all. Each enable covers every
+       update of its registers, so that no hold changes. The gather's link
+       value, first flag and tag stay on the free clock, because the lane
+       changes its tag and its value without a valid.
+     - ``make formal`` (each enable, and a too narrow one seen to fail),
+       ``make equivalence``, and ``make power`` on a layout with the new
+       gates (pending layout)

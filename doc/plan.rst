@@ -652,6 +652,23 @@ against the specification's limit of at least 85%, so that the limit does not
 rest on dispatch alone. The forward loop's registers are gated through their
 clock gate only, never by logic in the compare tree.
 
+Outside the lanes' subtrees, registers that would otherwise run on the free
+clock have gates of their own where an enable from the control logic covers
+every change. Each lane of the stager has one gate for its block reads
+(``active``, ``queued``, ``slot``, ``word``, ``addr``), opened by an
+assignment or a read grant, and one for its requests, credits and buffer
+counts, opened by a send, a load, a valid, a returning credit, an active
+lane without a request outstanding or a read grant. Each lane of the gather
+has one gate for its link valid and counts, opened by a valid at the link or
+in the link register, a complete beat or a beat waiting in a slot. These
+enables preserve every hold, so a register never misses an edge at which it
+would have changed, and reset opens every gate. ``make formal`` proves this
+for each gate on the registers' logic with every gate passing the clock. The
+gather's link value, first flag and tag stay on the free clock, because the
+lane changes its tag at the end of a period and its value at the end of a
+reset without a valid, and an enable for them would need a compare of the
+link.
+
 Threshold voltage. LVT is the main flavour. The forward engines, about 16% of
 the cells, may use SLVT where their loop needs it. SLVT stays under the
 specification's limit of 32% of cells.
@@ -913,5 +930,8 @@ gather's busy flag stuck low, and requires it to fail on each.
      - ``make views``
    * - standard-cell power of the three loads and their ratios
      - ``make power``
+   * - enables of the stager's and gather's own clock gates, which must
+       preserve every hold
+     - ``make formal``
 
 The runs and their figures are recorded in ``runs/``.

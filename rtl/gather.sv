@@ -64,9 +64,18 @@ module gather #(
     logic [1:0]                filled;
     logic [1:0][BEAT_BITS-1:0] slots;
     logic                      assembly_clk;
+    logic                      link_clk;
 
-    // link registers
-    always_ff @(posedge clk) begin
+    // link valid and counts
+    clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (lane_valid[l] | arrive_valid | complete | waiting[l]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
       if (rst) begin
         arrive_valid <= 1'b0;
       end else begin
@@ -74,6 +83,9 @@ module gather #(
       end
     end
 
+    // The lane changes its tag at the end of a period and its value at the
+    // last edge of a reset, both without a valid, so these link registers
+    // stay on the free clock.
     always_ff @(posedge clk) begin
       arrive_value <= lane_value[l];
       arrive_first <= lane_first[l];
@@ -99,7 +111,7 @@ module gather #(
 
     assign move = complete && filled != 2'd2;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge link_clk) begin
       if (rst) begin
         count <= '0;
         complete <= 1'b0;

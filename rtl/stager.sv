@@ -412,13 +412,23 @@ module stager #(
     logic [7:0]              tag;
     logic                    llr_clk;
     logic                    tag_clk;
+    logic                    read_clk;
+    logic                    ahead_clk;
 
     assign assigned = dispatch && target[l];
     assign finishing = read_grant[l] && word == 4'(WORDS - 1);
     assign load = capture_valid && capture_lane == LANE_BITS'(l);
 
     // block reads; a block assigned while another is read waits in queued_slot
-    always_ff @(posedge clk) begin
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (assigned | read_grant[l]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       if (rst) begin
         active <= 1'b0;
         queued <= 1'b0;
@@ -472,10 +482,19 @@ module stager #(
     assign lane_addr[l] = addr;
     assign lane_phase[l] = phase;
 
+    // requests, credits and buffer counts
+    clock_gate u_ahead_gate (
+      .clk         (clk),
+      .enable      (send | load | valid | credit_return | lane_credit[l] | (active & ~outstanding) | read_grant[l]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (ahead_clk)
+    );
+
     // A word is requested once 20 entries or fewer are left, which covers the
     // longest wait for the port (seven other lanes and three writes) and the
     // four cycles from grant to buffer.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ahead_clk) begin
       if (rst) begin
         requesting <= 1'b0;
         outstanding <= 1'b0;
@@ -536,7 +555,7 @@ module stager #(
     assign skip = position == 9'd511;
     assign pointer_sum = read_pointer + (skip ? 6'd9 : 6'd1);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ahead_clk) begin
       if (rst) begin
         credit_return <= 1'b0;
         credits <= 5'(CREDITS);

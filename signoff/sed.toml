@@ -125,6 +125,12 @@ says = "FAIL check-utilization"
 needs = ["build/flow/1_floorplan.odb", "build/flow/final.odb"]
 
 [[fault]]
+name = "ahead_enable_narrow"
+build = "sed -i 's/(send | load | valid | credit_return/(load | valid | credit_return/' rtl/stager.sv"
+command = "make formal"
+says = "FAIL hold u_ahead_gate"
+
+[[fault]]
 name = "netlist_oversized"
 build = "python3 tests/faults/netlist_oversized.py build/synth/sed.v"
 command = "make -o build/synth/sed.v build/flow/1_floorplan.odb THREADS=4"
