@@ -108,8 +108,10 @@ set rail_layers {M1 M2}
 # clock tree; the fast corner takes the same SRAM view as the slow one
 set fast_libs [string map {_SS_ _FF_} $slow_libs]
 set clock_wire_layer M5
-set clock_buffers {BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# Small buffers draw less internal power, and the tree sizes each one by its
+# load (run r14).
+set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root_buffer BUFx8_ASAP7_75t_L
 # empty: the tree builder's own choice
 set clock_leaf_buffer ""
 set clock_cluster_size ""
