@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began,
 for faults in ordinary operation, at limits, on errors and mode changes, and
 against its budgets. Each finding was shown by a failing case. Rows R1 to R15
 come from the review of the architecture, and rows S1 and S2 from a second
-review of the plan. Row P1 comes from the analysis of idle power on the
-released layout (run r12). The plan ("Plan of the sed block") carries every
+review of the plan. Rows P1 to P3 come from the power recovery after
+release 1.0 (runs r12 and r14). The plan ("Plan of the sed block") carries every
 fix. The last column names the run, check or script that covers each
 finding, and a test marked as planned does not exist yet.
 
@@ -202,5 +202,31 @@ finding, and a test marked as planned does not exist yet.
        value, first flag and tag stay on the free clock, because the lane
        changes its tag and its value without a valid.
      - ``make formal`` (each enable, and a too narrow one seen to fail),
-       ``make equivalence``, and ``make power`` on a layout with the new
-       gates (pending layout)
+       ``make equivalence``, r14 (idle 2.585 to 1.820 mW on release 1.0's
+       tree, ``make power``)
+   * - P2
+     - Outline computed from the netlist. The floorplan stage sized the core
+       height from the netlist's cell area at 52% utilization, so the 472
+       newly gated flip-flops of P1, or any other netlist change, would have
+       moved the outline that was frozen with the RTL at release 1.0.
+     - medium
+     - The die (353.646 by 198.180 um) and the core are settings. The stage
+       fails when the macro row is wider than the core or when the cells need
+       more than the placer's density of the area above the macro row, and
+       it reports utilization as a figure only.
+     - fault ``netlist_oversized`` (the stage stops at 65.5%), fault
+       ``outline_resized`` (``make check-utilization``), ``make
+       check-floorplan``, r14
+   * - P3
+     - Skew limit not priced. Release 1.0 built its tree of BUFx12f and
+       BUFx24 cells with a skew limit of 20 ps, which added 414 clock buffers
+       and about 1.9 mW of clock power in sign-off's figure, and no tree
+       without the limit was routed to compare.
+     - medium
+     - r14 routed 1.0's tree without the limit (27.521 mW against 29.743 mW
+       of standard-cell power at two passes) and trees of small buffers with
+       and without it. The tree is now built from BUFx2 to BUFx8 with the
+       limit kept, since the tree without it saved a further 0.56 mW but left
+       sign-off's hold slack at +1.5 ps against +6.9 ps.
+     - r14 (``make power`` on each routed trial, sign-off's slack and clocks
+       checks on the two small-buffer trees)

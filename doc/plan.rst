@@ -630,6 +630,17 @@ after they part comes on top and is repaired with the rest of hold. The
 clock-tree stage reports latency and skew for every gated branch and the
 lead of every SRAM clock pin, at SS and FF.
 
+Buffers. The tree is built from BUFx2, BUFx3, BUFx4f, BUFx6f and BUFx8, with
+BUFx8 at the root of each net, and the tree builder sizes each cell by its
+load. Most leaves serve small gated groups and most upper cells pad branches
+to the tree's latency, so a large cell there only adds internal power.
+Against release 1.0's tree of BUFx12f and BUFx24 cells this took
+standard-cell power at two passes from 29.743 to 25.740 mW on the same
+netlist (run r14). Without the skew limit the same buffers saved a further
+0.56 mW but left sign-off's hold slack at +1.5 ps against +6.9 ps, so the
+limit stays. Release 1.0's own tree cost 2.2 mW more with the limit than
+without it. Each SRAM's clock buffer stays a BUFx12f beside its clock pin.
+
 SRAM clocks. Each SRAM's clock pin lies at the top of its pin edge, next to
 the band. It is taken from the tree ahead of the flip-flops that drive the
 macro's inputs, by at least 45 ps at FF (design review, R12). The macro's
@@ -669,6 +680,13 @@ lane changes its tag at the end of a period and its value at the end of a
 reset without a valid, and an enable for them would need a compare of the
 link.
 
+Registers and leakage. Repair leaves the flip-flops at their smallest size
+(11 of 17,313 upsized at release 1.0), so their sizes hold no power to
+recover. Leakage is about 0.1 mW at TT, so no recovery by threshold voltage
+is planned. The datapath words hold on clocked edges only when the LLRs
+saturate, and only a compare of their data could gate them, which for the
+forward metrics would sit in the compare loop.
+
 Threshold voltage. LVT is the main flavour. The forward engines, about 16% of
 the cells, may use SLVT where their loop needs it. SLVT stays under the
 specification's limit of 32% of cells.
@@ -703,6 +721,12 @@ idle floor and half of the rest, it comes to 57.5% of two passes with idle at
 its full 15%, and to less with a lower floor. The margin is small, so clock
 power that runs on a root gate alone must stay near zero, which is why no
 lane register hangs from one.
+
+Since release 1.1 the block also holds release 1.0's figures as ceilings, by
+the same method: at most 26.8 mW at two passes (10% below 1.0's 29.743 mW),
+one pass at most 57.1% of two passes, and idle at most 2.585 mW. Setup slack
+at SS in ``func`` stays at least 56 ps (5% of the period), because every path
+through an SRAM rests on its typical-only view.
 
 Scan
 ----
