@@ -77,6 +77,44 @@ The netlist holds every logic cell, clock buffer and hold buffer of the
 layout. Fill (``FILLER*``) and tap (``TAPCELL_ASAP7_75t_L``) cells are left
 out. A netlist for LVS with supply connections is not among the views.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 keeps release 1.0's outline, pins, ports and function, with a
+clock tree of smaller buffers and clock gates for 472 more registers
+(``runs/r14_power_recovery.rst``). Its views were rebuilt by ``make
+signoff`` in a fresh clone of commit 017c034 (run ``r15_signoff``), and
+their SHA-256 sums are these. The committed files in ``views/`` equal the
+rebuilt ones. The guard bands of that run reach 7.8 ps of hold on
+``llr_tag[6]`` at SS (6.8 ps at FF) and 0.7 ps elsewhere, and the models
+compared with the block were at most 0.00 ps more optimistic at 816 port
+checks of each corner. The tables of the sections below that name r12 are
+release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``sed.gds``
+     - fca5a9d5324778677533821063e35db7fe08a9811f0ac56317c019a152ade415
+   * - ``sed.lef``
+     - 8579508215d68c2d587ffc9f053844a9e505268bf473a4f6677fa8a66e2ef2f5
+   * - ``sed_ss.lib``
+     - 9949f6ba167196757f8884850b53816806de8e37304478033f9e7591f3b64d8f
+   * - ``sed_ff.lib``
+     - 1d8df128705a0d97920d2572d6156b947cd02748ce3da2d778ee5892ef2d313d
+   * - ``sed.v``
+     - 895fd283d1a363d1a6aff0915b5181cf314f77000fed4fcefd52484736e6c6d7
+   * - ``sed.spef``
+     - 02be98687fde8794bef65c61281233fb94883f5925f91b140b83fbfcdbc9c76a
+   * - ``sed.sdc``
+     - 3fd0443a2d555f0750dd6b11e4e3edef955656edeef7fe6b2df0210de2796317
+   * - ``sed_scan.txt``
+     - e5bd4623d775e8a68bd415669758b7dbcf64365eaff7ae0c650a72d8a30efc99
+   * - routed DEF (not a view)
+     - b81dd8e6d1ad45b37b82067701a8f00998d4a5b029c097ab37f475573345ec45
+
 Release 1.0
 ~~~~~~~~~~~
 
@@ -697,11 +735,13 @@ Power
 
 The specification's power figures are standard-cell power at TT, from the
 testbench's three loads on the final netlist with the routed parasitics,
-over the steady window that each run prints. They come from ``make power``
-on the layout of the closing run r12 (commit c976129, ``final.def`` with
-SHA-256 7d6f7a883f30...), with zero-delay activity.
+over the steady window that each run prints, with zero-delay activity. The
+figures of release 1.1 come from ``make power`` on the layout of commit
+017c034 (``final.def`` with SHA-256 b81dd8e6d1ad..., run r14), and those of
+release 1.0 from the layout of the closing run r12 (commit c976129,
+``final.def`` with SHA-256 7d6f7a883f30...).
 
-.. list-table:: Standard cells at TT, mW
+.. list-table:: Standard cells at TT, mW, release 1.1 (release 1.0)
    :header-rows: 1
 
    * - group
@@ -709,54 +749,69 @@ SHA-256 7d6f7a883f30...), with zero-delay activity.
      - one pass (``+test=onepass``)
      - idle, clocks running (``+test=idle``)
    * - clock
-     - 10.641
-     - 6.402
-     - 1.449
+     - 6.587 (10.641)
+     - 3.935 (6.402)
+     - 0.960 (1.449)
    * - sequential
-     - 12.435
-     - 6.944
-     - 0.951
+     - 12.230 (12.435)
+     - 6.586 (6.944)
+     - 0.418 (0.951)
    * - combinational
-     - 6.667
-     - 3.640
-     - 0.185
+     - 6.850 (6.667)
+     - 3.773 (3.640)
+     - 0.177 (0.185)
    * - standard cells
-     - 29.743
-     - 16.986
-     - 2.585
+     - 25.668 (29.743)
+     - 14.293 (16.986)
+     - 1.555 (2.585)
    * - of which leakage
-     - 0.095
-     - 0.098
-     - 0.106
+     - 0.091 (0.095)
+     - 0.093 (0.098)
+     - 0.101 (0.106)
    * - share of two passes
      -
-     - 57.1%, limit 60%
-     - 8.7%, limit 15%
+     - 55.7% (57.1%), limit 60%
+     - 6.1% (8.7%), limit 15%
+
+Release 1.1 also holds release 1.0's figures as ceilings: at most 26.8 mW at
+two passes, one pass at most 57.1% of two passes and idle at most 2.585 mW.
+The clock group fell with the tree's smaller buffers, and the sequential
+group at idle with the gates of the stager's and gather's free-clock
+registers (``runs/r14_power_recovery.rst``).
 
 Leakage is counted within the three groups. The SRAMs are not part of these
-figures. Their own analysis gives 22.9, 14.6 and 3.6 mW for the three loads,
-and the IR drop check takes each SRAM at an assumed 6 mW instead, so every
-figure that includes the SRAMs is an estimate.
+figures. Their own analysis gives 23.0, 14.7 and 3.6 mW for the three loads
+on release 1.1 (22.9, 14.6 and 3.6 mW on 1.0), and the IR drop check takes
+each SRAM at an assumed 6 mW instead, so every figure that includes the
+SRAMs is an estimate.
 
 Glitches are not counted in the table. ``make power POWER_DELAYS=1`` replays
 each load on the netlist with the routed delays at TT and counts them
 (``runs/r11_power.rst``). On r12's layout that gave 34.480, 19.547 and
-2.586 mW, so glitches add 16% at two passes and the ratios fall to 56.7% and
-7.5%. Pulses shorter than a cell's delay, glitches inside the SRAMs, other
-corners and crosstalk are not counted.
+2.586 mW, so glitches added 16% at two passes and the ratios fell to 56.7%
+and 7.5%. On release 1.1's layout the replay stopped: the two-pass replay
+matched every output sample but met six setup-check violations at about
+13 ns, during reset, on ``u_regs.response_rdata``. Reset holds that
+register's clock gate open, so it samples the APB domain's request address,
+which reset also lets change on the APB clock. The register has no
+reset and is read only while an acknowledge is up, so the sampled value is
+never used, but the replay fails on any violation and gives no figure.
+Pulses shorter than a cell's delay, glitches inside the SRAMs, other corners
+and crosstalk are not counted in any case.
 
 Sign-off's own power check, on the whole two-pass run rather than its
-steady window and with its own two-state activity, gave 98.3 mW in r12, of
-which 74.1 mW are the SRAMs (their analysis and the assumed 6 mW each) and
-24.2 mW the standard cells. ``runs/r11_power.rst`` reconciles the two
-figures.
+steady window and with its own two-state activity, gave 94.8 mW in r15
+(release 1.1), of which 74.2 mW are the SRAMs (their analysis and the
+assumed 6 mW each) and 20.7 mW the standard cells, 5.4 mW of them the clock
+group. In r12 (release 1.0) it gave 98.3 mW, 74.1 mW and 24.2 mW, with
+8.8 mW of clock. ``runs/r11_power.rst`` reconciles the two methods.
 
 Sign-off state
 --------------
 
-The block is signed off. The closing run r12 (``runs/r12_signoff.rst``),
-``make signoff`` in a fresh clone of commit c976129, gave SIGNOFF PASS with
-the lock compared, and the own checks passed after it. Its report names the
-DEF it judged by hash, the same that ``check.txt`` gives for the views. The
+The block is signed off at release 1.1. Run r15 (``runs/r15_signoff.rst``),
+``make signoff`` in a fresh clone of commit 017c034, gave SIGNOFF PASS with
+the lock compared, and the own checks and power passed after it. Its report
+names the DEF it judged by hash, the same that ``check.txt`` gives for the
+views. Release 1.0's closing run was r12 (``runs/r12_signoff.rst``). The
 paths through the SRAMs rest on the macro's typical view and are estimates.
-The views listed above are those of that run.
