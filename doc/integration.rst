@@ -83,9 +83,13 @@ Release 1.1
 Release 1.1 keeps release 1.0's outline, pins, ports and function, with a
 clock tree of smaller buffers and clock gates for 472 more registers
 (``runs/r14_power_recovery.rst``). Its views were rebuilt by ``make
-signoff`` in a fresh clone of commit 017c034 (run ``r15_signoff``), and
-their SHA-256 sums are these. The committed files in ``views/`` equal the
-rebuilt ones. The guard bands of that run reach 7.8 ps of hold on
+signoff`` in fresh clones of commit 017c034 (run ``r15_signoff``) and of the
+release commit 48d5c99 (run ``r16_release``), and their SHA-256 sums from
+r16 are these. Every file but the GDS was equal in both runs. The GDS
+records its write time in its library and structure headers, so each build
+gives it another hash for the same layout (864 bytes of time stamps differ
+between r15 and r16). The committed files in ``views/`` equal the rebuilt
+ones. The guard bands of that run reach 7.8 ps of hold on
 ``llr_tag[6]`` at SS (6.8 ps at FF) and 0.7 ps elsewhere, and the models
 compared with the block were at most 0.00 ps more optimistic at 816 port
 checks of each corner. The tables of the sections below that name r12 are
@@ -97,7 +101,7 @@ release 1.0's.
    * - file
      - SHA-256
    * - ``sed.gds``
-     - fca5a9d5324778677533821063e35db7fe08a9811f0ac56317c019a152ade415
+     - 6ac288267698f9f5c98b913d9b1ae2490b5eaecef33b4ec4e89b7a59cd179936
    * - ``sed.lef``
      - 8579508215d68c2d587ffc9f053844a9e505268bf473a4f6677fa8a66e2ef2f5
    * - ``sed_ss.lib``
