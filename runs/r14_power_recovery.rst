@@ -27,6 +27,11 @@ pin, and only 11 of them had been upsized by repair (nine SDFHx2, two
 SDFHx3), so flip-flop sizes hold nothing to recover. Leakage was 0.095 mW at
 TT, so a change of threshold voltage would gain nothing either.
 
+Each clock gate's enable duty and each register group's share of clocked
+edges without a change were measured at the three loads from release 1.0's
+activity dumps, with scripts outside the repository that were not kept, so
+those figures cannot be rebuilt from it.
+
 At idle, 1.391 mW was the free clock's tree and 0.888 mW the 811 registers
 on the free clock. Among those, the stager's block-read, request, credit and
 buffer-count registers and the gather's link valid and counts change only on
