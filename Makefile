@@ -60,7 +60,7 @@ early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/sed.toml --early $(FLOW_OUT)/4_place.def --out build/signoff-early
 
 # what CI runs on every landing
-ci: model ci-signoff formal port-rules port-rules-mutants place check-floorplan ci-equivalence early
+ci: model ci-signoff formal port-rules port-rules-mutants crossing-hold place check-floorplan ci-equivalence early
 
 model:
 	cd model && python3 check_model.py 120
@@ -122,11 +122,11 @@ CHECK_THREADS ?= 4
 CHECK_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 CHECK_RUN = SIM_RUN='$(SIM_RUN)' CHECK_SIM='$(CHECK_SIM)' THREADS=$(THREADS)
 CELL_LIBS = $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
-CHECK_TARGETS = check-slvt check-gating check-utilization scan-shift four-state port-rules port-rules-mutants power
+CHECK_TARGETS = check-slvt check-gating check-utilization scan-shift four-state port-rules port-rules-mutants crossing-hold power
 
 .PHONY: checks $(CHECK_TARGETS)
 
-checks: check-slvt check-gating check-utilization scan-shift four-state port-rules
+checks: check-slvt check-gating check-utilization scan-shift four-state port-rules crossing-hold
 
 $(CHECK_TARGETS) $(CHECK_OUT)/cells.v: THREADS = $(CHECK_THREADS)
 
@@ -159,6 +159,12 @@ four-state: $(CHECK_OUT)/cells.v
 # decoding through an APB reset, for each of a fixed list of seeds; RTL only
 port-rules:
 	$(CHECK_RUN) scripts/port_rules.sh $(CHECK_OUT)/port-rules $(DESIGN_FILES)
+
+# the request and response registers of the register handshake change only
+# where the other domain cannot be sampling them, resets included, for each
+# of a fixed list of seeds; RTL only
+crossing-hold:
+	$(CHECK_RUN) scripts/crossing_hold.sh $(CHECK_OUT)/crossing-hold $(DESIGN_FILES)
 
 # the same check on copies of the RTL with known faults, outside CI
 port-rules-mutants:

@@ -6,7 +6,8 @@ for faults in ordinary operation, at limits, on errors and mode changes, and
 against its budgets. Each finding was shown by a failing case. Rows R1 to R15
 come from the review of the architecture, and rows S1 and S2 from a second
 review of the plan. Rows P1 to P3 come from the power recovery after
-release 1.0 (runs r12 and r14). The plan ("Plan of the sed block") carries every
+release 1.0 (runs r12 and r14), and row E1 from the reports of release 1.1
+(run r17). The plan ("Plan of the sed block") carries every
 fix. The last column names the run, check or script that covers each
 finding, and a test marked as planned does not exist yet.
 
@@ -230,3 +231,30 @@ finding, and a test marked as planned does not exist yet.
        sign-off's hold slack at +1.5 ps against +6.9 ps.
      - r14 (``make power`` on each routed trial, sign-off's slack and clocks
        checks on the two small-buffer trees)
+   * - E1
+     - Handshake data unqualified in reset. On release 1.1's layout the
+       replay with routed delays (``make power POWER_DELAYS=1``) stopped at
+       six setup-check violations at about 13 ns, on four bits of
+       ``u_regs.response_rdata``. The core reset held that register's gate
+       open, so it sampled a decode of ``u_bridge.request_addr``, which the
+       APB reset let load on every APB edge. ``make crossing-hold`` on
+       release 1.1's RTL found, on every seed, request registers loading
+       without a request (1,121 times on seed 1), changing inside an open
+       handshake (18) and response registers changing outside a capture
+       (345). With only the reset terms taken out, two cases remained. A core
+       reset lowers the acknowledge while the synchronized request is still
+       high, so the response registers reloaded in reset while the bridge
+       could still complete from them, and reads returned a value of the
+       reset without an error. A transfer that started while the bridge was
+       in reset loaded the request registers with no request.
+     - medium
+     - The response gate opens for ``access && !rst`` and the request gate
+       for ``start && !rst``, with no reset term. Neither register set has a
+       reset, and neither loads in a reset of its own domain, so each changes
+       only while the other domain does not sample it. A read after either
+       reset still loads the response before its acknowledge. Release 1.2
+       applies the change as an ECO on release 1.1's routed layout.
+     - ``make crossing-hold`` (12 seeds, seen to fail on release 1.1's RTL
+       and on the RTL with only the reset terms taken out), ``make power
+       POWER_DELAYS=1`` and sign-off's crossings check (r17), ``make
+       four-state``

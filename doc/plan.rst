@@ -260,12 +260,22 @@ inactive. No flip-flop has an asynchronous reset, so every flip-flop can be a
 scan flop.
 
 Every register resets synchronously where it needs a reset at all. Data
-registers behind a valid have none. The register that holds read data on the
-core side of the bridge has none either, so that a read that is finishing
-when the core reset takes effect is handed over stable. The synchronized
-reset is ORed into every clock gate's enable, because a synchronous reset
-needs clock edges. A register behind a closed gate would otherwise keep a
-random value through reset (design review, R5). What each reset does, as seen
+registers behind a valid have none. The synchronized reset is ORed into every
+clock gate's enable, because a synchronous reset needs clock edges. A
+register behind a closed gate would otherwise keep a random value through
+reset (design review, R5).
+
+The two data registers of the handshake are the exception. The bridge's
+request registers (address, direction, write data) and the core's response
+registers (read data, error) have no reset, and their gates open only for a
+request that starts (``start && !rst``) and for an access (``access &&
+!rst``). Neither loads in a reset of its own domain, so each changes only
+while the other domain does not sample it, resets included. A read that is
+finishing when the core reset takes effect is handed over stable, and a
+read after either reset loads the response before its acknowledge. A
+response register reset to a constant was the other candidate. It was not
+taken, because its gate would stay open in reset and its value would change
+under a read that the bridge is still completing (design review, E1). What each reset does, as seen
 at the ports and registers, is given in the interface document (section
 "Resets").
 

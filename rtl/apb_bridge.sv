@@ -82,11 +82,13 @@ module apb_bridge (
     end
   end
 
-  // held stable while the request is up
+  // Held stable from the request's rise to the acknowledge's fall. The gate
+  // stays shut through a reset, since the core domain may still be capturing
+  // these registers for a request that the reset cut short.
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (start),
-    .reset       (rst),
+    .enable      (start && !rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gclk        (request_clk)
   );

@@ -6,7 +6,8 @@ module clock_gate (
   output logic gclk
 );
 
-  // reset opens the gate so that synchronous resets see clock edges
+  // reset opens the gate so that synchronous resets see clock edges; a gate
+  // of registers without reset ties it low
   ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable | reset),

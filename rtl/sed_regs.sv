@@ -128,11 +128,13 @@ module sed_regs #(
     endcase
   end
 
-  // held without reset while the acknowledge is up
+  // Held without reset while the acknowledge is up. The gate stays shut
+  // through a reset, in which the address is not qualified and the bridge may
+  // still be completing from these registers.
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (access),
-    .reset       (rst),
+    .enable      (access && !rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gclk        (response_clk)
   );

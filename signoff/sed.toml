@@ -60,12 +60,12 @@ reason = "acknowledge of the four-phase handshake from the core domain back to t
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.request_addr", "u_bridge.request_write", "u_bridge.request_wdata"]
-reason = "address, direction and write data held in the APB domain from the request's rise to the acknowledge's fall"
+reason = "address, direction and write data held in the APB domain from the request's rise to the acknowledge's fall, resets included: they load only as a request starts"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_rdata", "u_regs.response_error"]
-reason = "read data and error held in the core domain while the acknowledge is up"
+reason = "read data and error held in the core domain while the acknowledge is up, resets included: they load only while a request is seen and not yet acknowledged"
 
 [[allow]]
 what = "unread_input"
