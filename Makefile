@@ -4,8 +4,13 @@ THREADS ?= 8
 
 include tools/tools.mk
 
+# The layout of release 1.2 is release 1.1's, rebuilt from its committed
+# netlist and patched by an ECO. FLOW_NETLIST=build/synth/sed.v with a
+# FLOW_OUT of its own lays out the new netlist afresh.
 FLOW_OUT ?= build/flow
-FLOW_NETLIST ?= build/synth/sed.v
+START_NETLIST = eco/release_1.1.v
+START_DEF_SHA256 = eco/release_1.1.def.sha256
+FLOW_NETLIST ?= $(START_NETLIST)
 FLOW_SDC ?= constraints/sed_flow.sdc
 export FLOW_OUT FLOW_NETLIST FLOW_SDC
 
@@ -96,6 +101,21 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
 	  --out $@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
 
 gds: $(FLOW_OUT)/final.gds
+
+# ECO
+# The start is release 1.1's final layout, which must come out bit for bit
+# as released. The patch takes the cones of the registers whose inputs
+# changed from the new synthesis, and the ECO stages place and route it.
+$(FLOW_OUT)/start.ok: $(FLOW_OUT)/final.odb $(START_DEF_SHA256)
+	@expected=$$(awk '{print $$1}' $(START_DEF_SHA256)); actual=$$(sha256sum $(FLOW_OUT)/final.def | awk '{print $$1}'); \
+	  if [ "$$expected" != "$$actual" ]; then \
+	    echo "FAIL start: $(FLOW_OUT)/final.def has SHA-256 $$actual, release 1.1's is $$expected"; rm -f $@; exit 1; \
+	  fi; \
+	  echo "start: $(FLOW_OUT)/final.def is release 1.1's layout (SHA-256 $$actual)"; echo "$$actual" > $@
+
+start: $(FLOW_OUT)/start.ok
+
+.PHONY: start
 
 # timing of each mode at SS and FF on extracted parasitics, and the routed picture
 final-reports: $(FLOW_OUT)/final.odb

@@ -138,6 +138,12 @@ says = "does not fit the outline"
 needs = ["build/synth/sed.v", "build/flow/1_floorplan.odb"]
 
 [[fault]]
+name = "start_drifted"
+build = "sed -i 's/^set hold_margin 10$/set hold_margin 11/' flow/settings.tcl"
+command = "make start THREADS=4"
+says = "FAIL start"
+
+[[fault]]
 name = "macro_turned"
 build = "make -f tests/faults/faults.mk macro_turned"
 command = "make -o build/flow/4_place.odb check-floorplan THREADS=4"
