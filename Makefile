@@ -11,8 +11,9 @@ FLOW_OUT ?= build/flow
 START_NETLIST = eco/release_1.1.v
 START_DEF_SHA256 = eco/release_1.1.def.sha256
 FLOW_NETLIST ?= $(START_NETLIST)
+LAYOUT ?= 9_eco
 FLOW_SDC ?= constraints/sed_flow.sdc
-export FLOW_OUT FLOW_NETLIST FLOW_SDC
+export FLOW_OUT FLOW_NETLIST FLOW_SDC LAYOUT
 
 # FLOW_SETTINGS names a Tcl file of settings that override flow/settings.tcl,
 # for a variant in a FLOW_OUT of its own
@@ -73,8 +74,8 @@ model:
 ci-signoff:
 	signoff run signoff/sed.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci-equivalence: $(FLOW_OUT)/4_place.odb
-	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/4_place.v EQUIV_SCAN=1 EQUIV_DIR=$(SYNTH_DIR)/equiv-placed
+ci-equivalence: $(FLOW_OUT)/$(LAYOUT).odb
+	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/$(LAYOUT).v EQUIV_SCAN=1 EQUIV_DIR=$(SYNTH_DIR)/equiv-$(LAYOUT)
 
 # clock tree, routing and finish
 $(eval $(call stage,6_cts,cts,$(FLOW_OUT)/4_place.odb flow/clock_report.tcl flow/scan_order.tcl))
@@ -95,12 +96,12 @@ route: $(FLOW_OUT)/7_route.odb
 
 final: $(FLOW_OUT)/final.odb
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
-	nice $(PYTHON_EXE) flow/gds.py --def $(FLOW_OUT)/final.def --top sed --tech $(KIT_DIR)/KLayout/asap7.lyt \
+$(FLOW_OUT)/%.gds: $(FLOW_OUT)/%.odb flow/gds.py
+	nice $(PYTHON_EXE) flow/gds.py --def $(FLOW_OUT)/$*.def --top sed --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty 'fakeram7_.*' \
-	  --out $@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+	  --out $@ > $(FLOW_OUT)/$*_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/$*_gds.log; exit 1; }
 
-gds: $(FLOW_OUT)/final.gds
+gds: $(FLOW_OUT)/$(LAYOUT).gds
 
 # ECO
 # The start is release 1.1's final layout, which must come out bit for bit
@@ -115,22 +116,36 @@ $(FLOW_OUT)/start.ok: $(FLOW_OUT)/final.odb $(START_DEF_SHA256)
 
 start: $(FLOW_OUT)/start.ok
 
-.PHONY: start
+ECO_PATCH_INPUTS = $(SYNTH_DIR)/sed.v $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def scripts/eco_patch.py
+
+$(FLOW_OUT)/8_patch.data.inputs: hash-inputs $(FLOW_OUT)/start.ok $(SYNTH_DIR)/sed.v
+	@$(call content_stamp,$(ECO_PATCH_INPUTS) $(CELL_LIBS),true)
+
+$(FLOW_OUT)/8_patch.data.tcl: $(FLOW_OUT)/8_patch.data.inputs
+	python3 scripts/eco_patch.py --new $(SYNTH_DIR)/sed.v --start $(FLOW_OUT)/final.v --def $(FLOW_OUT)/final.def \
+	  $(addprefix --lib ,$(CELL_LIBS)) --ignore-port 'scan_out*' --out $@.new --report $(FLOW_OUT)/8_patch.data.txt
+	mv $@.new $@
+
+$(eval $(call stage,8_patch,eco_patch,$(FLOW_OUT)/final.odb $(FLOW_OUT)/8_patch.data.tcl))
+$(eval $(call stage,9_eco,eco_route,$(FLOW_OUT)/8_patch.odb))
+
+.PHONY: start eco
+eco: $(FLOW_OUT)/9_eco.odb
 
 # timing of each mode at SS and FF on extracted parasitics, and the routed picture
-final-reports: $(FLOW_OUT)/final.odb
+final-reports: $(FLOW_OUT)/$(LAYOUT).odb
 	for mode in func shift; do \
-	  FLOW_SDC=constraints/sed_$$mode.sdc $(LAYOUT_RUN) flow/report_final.tcl > $(FLOW_OUT)/report_$$mode.log 2>&1 \
+	  FLOW_SDC=constraints/sed_$$mode.sdc LAYOUT=$(LAYOUT) $(LAYOUT_RUN) flow/report_final.tcl > $(FLOW_OUT)/report_$$mode.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/report_$$mode.log; exit 1; }; \
 	  cat $(FLOW_OUT)/reports/final_$${mode}_summary.txt; \
 	done
-	QT_QPA_PLATFORM=offscreen nice openroad -gui -no_splash flow/picture_routed.tcl > $(FLOW_OUT)/picture_routed.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(LAYOUT) nice openroad -gui -no_splash flow/picture_routed.tcl > $(FLOW_OUT)/picture_routed.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/picture_routed.log; exit 1; }
 
 # own checks
 # They read the final netlist and database (CHECK_VIEW=4_place for the
 # placed ones) and fail while those are missing. Power runs outside CI.
-CHECK_VIEW ?= final
+CHECK_VIEW ?= $(LAYOUT)
 CHECK_NETLIST ?= $(FLOW_OUT)/$(CHECK_VIEW).v
 CHECK_DB ?= $(FLOW_OUT)/$(CHECK_VIEW).odb
 CHECK_DEF ?= $(FLOW_OUT)/$(CHECK_VIEW).def
@@ -231,10 +246,10 @@ endef
 paths: THREADS = $(PATHS_THREADS)
 paths:
 	mkdir -p $(PATHS_OUT)
-	$(call paths_run,final,func,setup)
-	$(call paths_run,final,func,hold)
-	$(call paths_run,final,shift,hold)
-	$(call paths_run,final,flow,buffers)
+	$(call paths_run,$(LAYOUT),func,setup)
+	$(call paths_run,$(LAYOUT),func,hold)
+	$(call paths_run,$(LAYOUT),shift,hold)
+	$(call paths_run,$(LAYOUT),flow,buffers)
 	$(call paths_run,6_cts,func,hold,PATHS_UNBUFFERED=1)
 	$(call paths_run,6_cts,shift,hold,PATHS_UNBUFFERED=1)
 
@@ -264,7 +279,7 @@ views-models: $(VIEWS_MODELS)
 
 $(VIEWS_LAYOUT) $(VIEWS_UNPADDED) $(VIEWS_BLOCK) $(VIEWS_MODELS) $(VIEWS_OUT)/timing.txt $(VIEWS_OUT)/check.txt views-compare: private THREADS = $(VIEWS_THREADS)
 
-$(VIEWS_LAYOUT) &: $(FLOW_OUT)/final.odb $(VIEWS_COMMON) flow/views.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_LAYOUT) &: $(FLOW_OUT)/$(LAYOUT).odb $(VIEWS_COMMON) flow/views.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(VIEWS_OUT)
 	$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_OUT)/views.log 2>&1 || { tail -20 $(VIEWS_OUT)/views.log; exit 1; }
 
@@ -300,7 +315,7 @@ $(VIEWS_OUT)/timing.txt: $(VIEWS_MODELS) $(VIEWS_BLOCK)
 views-compare:
 	$(views_compare)
 
-$(VIEWS_OUT)/sed.gds: $(FLOW_OUT)/final.gds
+$(VIEWS_OUT)/sed.gds: $(FLOW_OUT)/$(LAYOUT).gds
 	cp $< $@
 
 # chain lengths and ends, as the ordering after the clock tree listed them
@@ -311,7 +326,7 @@ $(VIEWS_OUT)/sed_scan.txt: $(FLOW_OUT)/6_cts.odb
 # also records for the layout it judged.
 $(VIEWS_OUT)/check.txt: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_OUT)/timing.txt $(VIEWS_OUT)/sed.gds $(VIEWS_OUT)/sed_scan.txt flow/views_check.tcl
 	rm -f $@ $@.new
-	set -o pipefail; sha256sum $(FLOW_OUT)/final.def | awk '{print "layout " $$2 " sha256 " $$1}' > $@.new
+	set -o pipefail; sha256sum $(FLOW_OUT)/$(LAYOUT).def | awk '{print "layout " $$2 " sha256 " $$1}' > $@.new
 	grep -E '^(PASS|FAIL)' $(VIEWS_OUT)/timing.log >> $@.new
 	for part in layout netlist models; do \
 	  VIEWS_CHECK=$$part $(LAYOUT_RUN) flow/views_check.tcl > $(VIEWS_OUT)/check_$$part.log 2>&1; status=$$?; \
@@ -325,7 +340,7 @@ $(VIEWS_OUT)/check.txt: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_OUT)/timing.txt 
 # beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW_OUT)/final.gds $(VIEWS_OUT)/check.txt
+signoff: $(FLOW_OUT)/$(LAYOUT).gds $(VIEWS_OUT)/check.txt
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	set -o pipefail; nice signoff run signoff/sed.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 	$(MAKE) checks

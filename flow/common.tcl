@@ -171,3 +171,15 @@ proc check_constraints {report args} {
     error "check_setup: [llength $faults] faults, first: [lindex $faults 0] (see $report)"
   }
 }
+
+proc route_in_detail {{name route_drc}} {
+  set report $::report_dir/$name.rpt
+  file delete $report
+  detailed_route -output_drc $report \
+    -bottom_routing_layer $::signal_layer_low -top_routing_layer $::signal_layer_high -verbose 1
+  set file [open $report]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  puts "router violations: $violations"
+  return $violations
+}

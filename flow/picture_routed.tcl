@@ -5,7 +5,7 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
-read_def $out_dir/final.def
+read_def $out_dir/$layout.def
 
 # Cells and the wiring of M4 to M7. The supply straps and the dense lower
 # layers would hide the cells.
@@ -19,5 +19,5 @@ foreach layer {M1 V1 M2 V2 M3 V3 V7 M8 V8 M9} {
 }
 save_image -width 600 \
   -area [list 0 0 [expr {double([$die xMax]) / $microns}] [expr {double([$die yMax]) / $microns}]] \
-  $out_dir/final.png
+  $out_dir/$layout.png
 exit

@@ -11,7 +11,7 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $out_dir/final.odb
+read_db $out_dir/$layout.odb
 set ::clock_tree_built 1
 read_timing_setup
 set block [ord::get_db_block]
@@ -20,9 +20,9 @@ file mkdir $report_dir
 # The kit has one set of extraction rules, so both corners take the same
 # parasitics.
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $out_dir/final.spef
+write_spef $out_dir/${layout}_final.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/final.spef
+  read_spef -corner $corner $out_dir/${layout}_final.spef
 }
 
 # paths

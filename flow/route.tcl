@@ -40,17 +40,6 @@ if {$antennas > 0} {
   error "$antennas nets break the antenna rules: $report_dir/route_antennas.rpt"
 }
 
-proc route_in_detail {} {
-  set report $::report_dir/route_drc.rpt
-  file delete $report
-  detailed_route -output_drc $report \
-    -bottom_routing_layer $::signal_layer_low -top_routing_layer $::signal_layer_high -verbose 1
-  set file [open $report]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-  puts "router violations: $violations"
-  return $violations
-}
 route_in_detail
 
 # Hold is repaired once more on extracted wires, since long wires come out

@@ -24,6 +24,8 @@ set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "b
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/sed_flow.sdc"}]
 set out_dir [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set report_dir $out_dir/reports
+# the released layout: release 1.1's final, patched by the ECO stages
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "9_eco"}]
 set core_clock core_clk
 set test_clock apb_clk
 set power_net VDD
@@ -133,6 +135,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 10
 set routed_hold_margin 8
+# the ECO stops where a path through its patch has less slack than this, in ps
+set eco_slack_margin 0
 set slvt_limit_pct 32
 
 # finish

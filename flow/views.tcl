@@ -6,7 +6,7 @@ file mkdir $views_dir
 copy_constraints_for_views
 
 read_libraries
-read_db $out_dir/final.odb
+read_db $out_dir/$layout.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]

@@ -135,7 +135,7 @@ set part $::env(VIEWS_CHECK)
 
 # abstract against the routed database
 if {$part eq "layout"} {
-  read_db $out_dir/final.odb
+  read_db $out_dir/$layout.odb
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set die [$block getDieArea]

@@ -9,7 +9,7 @@ set corner_libs [dict get [dict create ss $slow_libs ff $fast_libs] $corner]
 foreach lib $corner_libs {
   read_liberty $lib
 }
-read_db $out_dir/final.odb
+read_db $out_dir/$layout.odb
 read_spef $views_dir/$design.spef
 set ::clock_tree_built 1
 set sdc_file [views_sdc func]

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $out_dir/final.odb
+read_db $out_dir/$layout.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$swapped == 0} {
-  error "no LVT cell with an SLVT twin in $out_dir/final.odb"
+  error "no LVT cell with an SLVT twin in $out_dir/$layout.odb"
 }
 puts "$swapped cells swapped to SLVT"
-write_db $out_dir/final.odb
+write_db $out_dir/$layout.odb

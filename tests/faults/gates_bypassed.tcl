@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $out_dir/final.odb
+read_db $out_dir/$layout.odb
 set block [ord::get_db_block]
 
 # Every clock gate of lanes 0 to 3 hands its loads to its own clock input.
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   incr gates
 }
 if {$gates == 0} {
-  error "no clock gates of lanes 0 to 3 in $out_dir/final.odb"
+  error "no clock gates of lanes 0 to 3 in $out_dir/$layout.odb"
 }
 puts "$gates clock gates bypassed, $moved clock pins moved"
-write_db $out_dir/final.odb
+write_db $out_dir/$layout.odb
