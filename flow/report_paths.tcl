@@ -391,6 +391,8 @@ foreach inst [$block getInsts] {
     set kind "port buffers"
   } elseif {[string match clkbuf_* $instance] || [string match *_clock_buffer $instance]} {
     set kind "clock tree buffers"
+  } elseif {[regexp {^eco\d+_cell_\d+$} $instance]} {
+    set kind "ECO cells"
   } elseif {[regexp {^[a-z]+(_[a-z]+)*\d+$} $instance]} {
     set kind "other repair cells"
   } elseif {[regexp {^_\d+_$} $instance] || [string match u_* $instance] || [string match {clockgate$_*} $instance]} {
@@ -419,7 +421,7 @@ if {[llength $untimed] > 0} {
 }
 lappend lines "" [format "%-22s %8s" cells count]
 set placed 0
-foreach kind {"logic from synthesis" "clock tree buffers" "hold buffers" "port buffers" "other repair cells" "tie cells" "other"} {
+foreach kind {"logic from synthesis" "clock tree buffers" "hold buffers" "port buffers" "other repair cells" "ECO cells" "tie cells" "other"} {
   if {[dict exists $kinds $kind]} {
     lappend lines [format "%-22s %8d" $kind [dict get $kinds $kind]]
     incr placed [dict get $kinds $kind]
