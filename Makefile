@@ -132,6 +132,13 @@ $(eval $(call stage,9_eco,eco_route,$(FLOW_OUT)/8_patch.odb))
 .PHONY: start eco
 eco: $(FLOW_OUT)/9_eco.odb
 
+# the ECO layout with the patch's cells, clock gates and rerouted nets marked
+picture-eco: $(FLOW_OUT)/$(LAYOUT).odb
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(LAYOUT) nice openroad -gui -no_splash flow/picture_eco.tcl > $(FLOW_OUT)/picture_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/picture_eco.log; exit 1; }
+
+.PHONY: picture-eco
+
 # timing of each mode at SS and FF on extracted parasitics, and the routed picture
 final-reports: $(FLOW_OUT)/$(LAYOUT).odb
 	for mode in func shift; do \
