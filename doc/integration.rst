@@ -3,7 +3,8 @@ Integration of the sed block
 
 The block ``sed`` is hardened as one flat level in ASAP7 and is handed to chip
 integration as a set of views of its routed layout. ``make views`` writes them
-into ``build/views/`` from the flow's final database, which it brings up to
+into ``build/views/`` from the released layout's database (since release
+1.2 the ECO's ``9_eco``, see section "ECO procedure"), which it brings up to
 date first, and reads each of them back before it finishes. Its sessions run
 on ``VIEWS_THREADS`` threads (4 by default). What the block does at its ports and registers is
 specified in the document "Interface of the sed block". The plan ("Plan of the
@@ -22,7 +23,7 @@ Views
      - how it is made
    * - ``sed.gds``
      - layout of the block
-     - a copy of ``build/flow/final.gds``, the routed DEF merged with the
+     - a copy of ``build/flow/9_eco.gds``, the routed DEF merged with the
        cells' GDS, in which the nine SRAMs are empty cells because the kit
        has no layout for ``fakeram7_256x256``
    * - ``sed.lef``
@@ -39,7 +40,7 @@ Views
        given a guard band (section "Timing models")
    * - ``sed.v``
      - netlist of the routed layout, without supply connections
-     - written from the final database with the fill and tap cells left out
+     - written from the released database with the fill and tap cells left out
    * - ``sed.spef``
      - parasitics of every signal net
      - extracted from the routed wires with the kit's rules
@@ -740,12 +741,14 @@ Power
 The specification's power figures are standard-cell power at TT, from the
 testbench's three loads on the final netlist with the routed parasitics,
 over the steady window that each run prints, with zero-delay activity. The
-figures of release 1.1 come from ``make power`` on the layout of commit
-017c034 (``final.def`` with SHA-256 b81dd8e6d1ad..., run r14), and those of
-release 1.0 from the layout of the closing run r12 (commit c976129,
+figures of release 1.2 come from ``make power`` on the ECO layout
+(``9_eco.def`` with SHA-256 16410b0bb372..., run r17), which gave release
+1.1's figures to the third decimal. Those of release 1.1 come from the layout
+of commit 017c034 (``final.def`` with SHA-256 b81dd8e6d1ad..., run r14), and
+those of release 1.0 from the layout of the closing run r12 (commit c976129,
 ``final.def`` with SHA-256 7d6f7a883f30...).
 
-.. list-table:: Standard cells at TT, mW, release 1.1 (release 1.0)
+.. list-table:: Standard cells at TT, mW, releases 1.2 and 1.1 (release 1.0)
    :header-rows: 1
 
    * - group
@@ -791,15 +794,14 @@ SRAMs is an estimate.
 
 Glitches are not counted in the table. ``make power POWER_DELAYS=1`` replays
 each load on the netlist with the routed delays at TT and counts them
-(``runs/r11_power.rst``). On r12's layout that gave 34.480, 19.547 and
-2.586 mW, so glitches added 16% at two passes and the ratios fell to 56.7%
-and 7.5%. On release 1.1's layout the replay stopped: the two-pass replay
-matched every output sample but met six setup-check violations at about
-13 ns, during reset, on ``u_regs.response_rdata``. Reset holds that
-register's clock gate open, so it samples the APB domain's request address,
-which reset also lets change on the APB clock. The register has no
-reset and is read only while an acknowledge is up, so the sampled value is
-never used, but the replay fails on any violation and gives no figure.
+(``runs/r11_power.rst``). On release 1.2's layout it ran to the end with no
+timing-check violation and gave 30.359, 16.880 and 1.555 mW, so glitches
+add 18.3% at two passes and the ratios are 55.6% and 5.1% (run r17). On
+r12's layout (release 1.0) it gave 34.480, 19.547 and 2.586 mW. On release
+1.1's layout it stopped at six setup-check violations at about 13 ns, during
+reset, on ``u_regs.response_rdata``, whose gate reset held open while it
+sampled the APB domain's unqualified address. Release 1.2 removes that cause
+(design review, E1).
 Pulses shorter than a cell's delay, glitches inside the SRAMs, other corners
 and crosstalk are not counted in any case.
 
@@ -810,10 +812,67 @@ assumed 6 mW each) and 20.7 mW the standard cells, 5.4 mW of them the clock
 group. In r12 (release 1.0) it gave 98.3 mW, 74.1 mW and 24.2 mW, with
 8.8 mW of clock. ``runs/r11_power.rst`` reconciles the two methods.
 
+ECO procedure
+-------------
+
+Release 1.2 changes the RTL after release 1.1 was signed off, and is made as
+an ECO on release 1.1's routed layout, not as a new layout. The next change to
+the block follows the same steps, with the layout of the last release as its
+start.
+
+1. Change the RTL, then run the locked bench, coverage and mutants (``make
+   ci-signoff``), ``make formal``, ``make port-rules``, ``make
+   crossing-hold``, ``make four-state`` and ``make equivalence`` on it.
+2. Rebuild the start with ``make start``. The flow lays out the committed
+   netlist of the last release (``eco/release_1.1.v``, written by
+   ``scripts/start_netlist.sh`` from commit 48d5c99) with the committed
+   scripts, and the target fails unless ``build/flow/final.def`` has the
+   SHA-256 in ``eco/release_1.1.def.sha256``. No build folder and nothing
+   outside the repository is read. For a change after release 1.2, commit
+   release 1.2's synthesized netlist as well, so that ``make`` rebuilds
+   release 1.2's layout (this ECO on release 1.1's) and checks its hash, and
+   chain the new stages after ``9_eco``.
+3. ``make eco`` synthesizes the new RTL and derives the patch
+   (``scripts/eco_patch.py``, report ``build/flow/8_patch.data.txt``). Every
+   pin of a register, clock gate, macro or output port is matched by name,
+   and a pin has changed where the signature of its net differs, that is its
+   value over random words given to the register outputs and inputs with
+   ``scan_en`` and ``test_mode`` at 0. The changed pins' fan-in cones are
+   copied from the new netlist down to nets that the start already carries,
+   and those nets are reused. The scan outputs are left out, because the
+   layout stitches the chains. A register, macro or port that only one
+   netlist has stops the script, since that needs a larger ECO than this.
+4. Stage ``8_patch`` (``flow/eco_patch.tcl``) opens an incremental session of
+   the global router, adds the new cells and nets, moves the changed pins
+   onto them and sweeps every gate that then drives nothing. Each new cell
+   starts at the centre of the start cells that it joins. Fill within 4 um of
+   the new cells is removed, every start cell is set ``LOCKED`` around
+   ``detailed_placement`` and given its status back after it, and the gaps
+   are filled again. The wires of every touched net are destroyed before the
+   session closes. The report is ``build/flow/reports/eco_patch.txt``.
+5. Stage ``9_eco`` (``flow/eco_route.tcl``) routes the touched nets in
+   detail and stops on any router violation or antenna fault. It extracts
+   the parasitics, times each path through a pin of the patch at SS for setup
+   and at SS and FF for hold, and stops when one has less slack than
+   ``eco_slack_margin`` (0 ps). Repair, where a patch needs it, is then
+   written for the patch's nets alone. The stage connects the supplies and
+   writes ``9_eco.def``, ``9_eco.v`` and ``9_eco.spef``.
+6. ``make gds views paths checks``, ``make ci-equivalence`` (the patched
+   netlist against the RTL) and ``make power POWER_DELAYS=1``, then DRC on
+   the default draw and further seeds.
+7. Sign off with the ``[frozen]`` table of ``signoff/sed.toml``, whose start
+   is ``build/flow/final.def``. It keeps the pins, their order, the outline,
+   the placement and the clock tree, and lists every swept cell under
+   ``except`` with its reason. Run ``signoff run`` with ``--record``, and
+   ``make signoff`` in a fresh clone followed by ``signoff run --release`` for
+   the release.
+
 Sign-off state
 --------------
 
-The block is signed off at release 1.1. Run r15 (``runs/r15_signoff.rst``),
+Release 1.2 is the ECO of section "ECO procedure" (``runs/r17_eco.rst``),
+signed off by run r18 (``runs/r18_signoff.rst``). Release 1.1 was signed off
+as follows. Run r15 (``runs/r15_signoff.rst``),
 ``make signoff`` in a fresh clone of commit 017c034, gave SIGNOFF PASS with
 the lock compared, and the own checks and power passed after it. Its report
 names the DEF it judged by hash, the same that ``check.txt`` gives for the
