@@ -78,6 +78,45 @@ The netlist holds every logic cell, clock buffer and hold buffer of the
 layout. Fill (``FILLER*``) and tap (``TAPCELL_ASAP7_75t_L``) cells are left
 out. A netlist for LVS with supply connections is not among the views.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is an ECO on release 1.1's routed layout (section "ECO
+procedure"), so its outline, pins, ports and clock tree are release 1.1's,
+and its netlist differs by four cells added and one removed beside the
+register block. Its views were rebuilt by ``make signoff`` in a fresh clone
+of commit 1801e40 (run ``r19_release``), and their SHA-256 sums are these.
+The LEF is release 1.1's. The timing models were written anew from the
+ECO layout and differ from release 1.1's in table indices and values, and
+the committed files in ``views/`` equal the rebuilt ones. The models compared with the block were at most
+0.00 ps more optimistic at 816 port checks of each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``sed.gds``
+     - 0a052a6de3d209a4407e87f7a2ceda3ba0cd3fbd25f7a8980d17c9e3a68959d4
+   * - ``sed.lef``
+     - 8579508215d68c2d587ffc9f053844a9e505268bf473a4f6677fa8a66e2ef2f5
+   * - ``sed_ss.lib``
+     - 92d5fbb0e1dd8c1fd734950e7afd18254641038ad5d517992d7b78c331e4e856
+   * - ``sed_ff.lib``
+     - 1d777b663128b8a74e47f39a29e7acd05d919edb17a7c9d65490379ae3a1e670
+   * - ``sed.v``
+     - f197156fc2d7440006bbc7851e1b9b99fe8fb9824a7a2a94eb25326eb8631a1f
+   * - ``sed.spef``
+     - f4695a9d663303e1dabb2302f1ac50931ac59e941197888bee506bdb303c76b6
+   * - ``sed.sdc``
+     - 3fd0443a2d555f0750dd6b11e4e3edef955656edeef7fe6b2df0210de2796317
+   * - ``sed_scan.txt``
+     - e5bd4623d775e8a68bd415669758b7dbcf64365eaff7ae0c650a72d8a30efc99
+   * - routed DEF (not a view), ``9_eco.def``
+     - 16410b0bb3727b10643fb7b4329e784b35922f88a7017dc975575aa86a961fa0
+   * - start DEF (not a view), release 1.1's ``final.def``
+     - b81dd8e6d1ad45b37b82067701a8f00998d4a5b029c097ab37f475573345ec45
+
 Release 1.1
 ~~~~~~~~~~~
 
@@ -871,7 +910,9 @@ Sign-off state
 --------------
 
 Release 1.2 is the ECO of section "ECO procedure" (``runs/r17_eco.rst``),
-signed off by run r18 (``runs/r18_signoff.rst``). Release 1.1 was signed off
+signed off by run r18 (``runs/r18_signoff.rst``) and released by run r19
+(``runs/r19_release.rst``), ``make signoff`` and ``signoff run --release``
+in a fresh clone of commit 1801e40. Release 1.1 was signed off
 as follows. Run r15 (``runs/r15_signoff.rst``),
 ``make signoff`` in a fresh clone of commit 017c034, gave SIGNOFF PASS with
 the lock compared, and the own checks and power passed after it. Its report
