@@ -39,7 +39,7 @@ endef
 $(eval $(call stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_CONSTRAINTS) flow/scan_swap.tcl))
 $(eval $(call stage,2_grid,power,$(FLOW_OUT)/1_floorplan.odb))
 $(eval $(call stage,3_pins,pins,$(FLOW_OUT)/2_grid.odb))
-$(eval $(call stage,4_place,place,$(FLOW_OUT)/3_pins.odb flow/scan_stitch.tcl flow/report_placed.tcl))
+$(eval $(call stage,4_place,place,$(FLOW_OUT)/3_pins.odb flow/scan_stitch.tcl flow/spares.tcl scripts/spare_plan.py flow/report_placed.tcl))
 $(eval $(call stage,5_groute,groute,$(FLOW_OUT)/4_place.odb))
 
 .PHONY: floorplan place groute picture ir check-floorplan early ci model ci-signoff ci-equivalence

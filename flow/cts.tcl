@@ -107,6 +107,13 @@ foreach {option value} [list -max_skew $clock_max_skew -sink_clustering_buffer $
 puts "clock tree: $tree_args"
 clock_tree_synthesis {*}$tree_args
 report_cts -out_file $report_dir/cts.rpt
+
+# spare flops are protected once the tree has reached their clock pins
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 
 # the net and every net behind its buffers, each with its driver's late arrival at FF

@@ -20,6 +20,7 @@ if {$channel_mouth_depth > 0} {
 global_placement -timing_driven -skip_io -density $place_density -random_seed $place_seed
 
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 estimate_parasitics -placement
 repair_design

@@ -24,8 +24,8 @@ set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "b
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/sed_flow.sdc"}]
 set out_dir [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set report_dir $out_dir/reports
-# the released layout: release 1.1's final, patched by the ECO stages
-set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "9_eco"}]
+# the routed layout that the checks, views and sign-off read
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "final"}]
 set core_clock core_clk
 set test_clock apb_clk
 set power_net VDD
@@ -102,6 +102,30 @@ set scan_chains_core 15
 set scan_chain_apb 15
 set scan_balance_pct 10
 set asynchronous_ports {core_rst_n apb_rst_n}
+
+# spare cells; kinds, cluster count and reach are derived in the plan
+set spare_prefix spare_
+set spare_kinds {
+  DFFHQNx1_ASAP7_75t_L 2
+  ICGx1_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 2
+  AND3x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  INVx1_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_sinks_per_cluster 256
+set spare_reach 30
+# the reach at global placement leaves room for later moves of the
+# registers and of the cluster's own cells
+set spare_reach_placed 22
 
 # global route
 set escape_layers {M5 M6 M7}

@@ -27,6 +27,7 @@ proc is_flop {master} {
 set gates_below [dict create]
 set top_gates {}
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[is_gate $master]} {
@@ -36,6 +37,8 @@ foreach inst [$block getInsts] {
     } else {
       lappend top_gates [$inst getName]
     }
+  } elseif {[is_flop $master] && [string match $spare_prefix* [$inst getName]]} {
+    lappend spare_flops $inst
   } elseif {[is_flop $master]} {
     lappend flops $inst
   }
@@ -75,10 +78,15 @@ if {$total == 0} {
   exit 1
 }
 
+# Spare flops hang on the ungated clock and take no part in the function,
+# so they are left out of the figure, and the limit must hold with them
+# counted as ungated too.
 set share [expr {100.0 * $gated / $total}]
-set verdict [expr {$share >= $limit_pct ? "PASS" : "FAIL"}]
-puts [format "%s check-gating: %.2f%% of flip-flops behind a clock gate, %d of %d in %s, limit %.0f%%; %d on an ungated clock" \
-  $verdict $share $gated $total [file tail $database] $limit_pct $ungated]
+set spares [llength $spare_flops]
+set share_with_spares [expr {100.0 * $gated / ($total + $spares)}]
+set verdict [expr {$share >= $limit_pct && $share_with_spares >= $limit_pct ? "PASS" : "FAIL"}]
+puts [format "%s check-gating: %.2f%% of flip-flops behind a clock gate, %d of %d in %s, limit %.0f%%; %d on an ungated clock; %.2f%% with the %d spare flip-flops counted as ungated" \
+  $verdict $share $gated $total [file tail $database] $limit_pct $ungated $share_with_spares $spares]
 
 # The plan hangs no lane register from the lane's root gate alone, so that
 # an idle lane's clock stops at its own register groups.

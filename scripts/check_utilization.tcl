@@ -21,6 +21,7 @@ proc area_of {master} {
 set cell_area 0.0
 set macro_area 0.0
 set other_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -32,6 +33,9 @@ foreach inst [$block getInsts] {
     set other_area [expr {$other_area + [area_of $master]}]
   } else {
     set cell_area [expr {$cell_area + [area_of $master]}]
+    if {[string match $spare_prefix* [$inst getName]]} {
+      set spare_area [expr {$spare_area + [area_of $master]}]
+    }
   }
 }
 set core [$block getCoreArea]
@@ -42,8 +46,9 @@ if {$core_area <= 0 || $cell_area <= 0 || $macro_area <= 0} {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set with_taps [expr {100.0 * ($cell_area + $macro_area + $other_area) / $core_area}]
-set figures [format "%.2f%% in %s (cells %.0f um2, macros %.0f um2, core %.3f x %.3f um); %.2f%% with taps" \
-  $utilization [file tail $database] $cell_area $macro_area [um [$core dx]] [um [$core dy]] $with_taps]
+set without_spares [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]
+set figures [format "%.2f%% in %s (cells %.0f um2, macros %.0f um2, core %.3f x %.3f um); %.2f%% with taps; %.2f%% without the spares' %.1f um2" \
+  $utilization [file tail $database] $cell_area $macro_area [um [$core dx]] [um [$core dy]] $with_taps $without_spares $spare_area]
 
 if {[info exists ::env(CHECK_REPORT_ONLY)]} {
   puts "note check-utilization: $figures"
