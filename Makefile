@@ -4,14 +4,9 @@ THREADS ?= 8
 
 include tools/tools.mk
 
-# The layout of release 1.2 is release 1.1's, rebuilt from its committed
-# netlist and patched by an ECO. FLOW_NETLIST=build/synth/sed.v with a
-# FLOW_OUT of its own lays out the new netlist afresh.
 FLOW_OUT ?= build/flow
-START_NETLIST = eco/release_1.1.v
-START_DEF_SHA256 = eco/release_1.1.def.sha256
-FLOW_NETLIST ?= $(START_NETLIST)
-LAYOUT ?= 9_eco
+FLOW_NETLIST ?= $(SYNTH_DIR)/sed.v
+LAYOUT ?= final
 FLOW_SDC ?= constraints/sed_flow.sdc
 export FLOW_OUT FLOW_NETLIST FLOW_SDC LAYOUT
 
@@ -104,33 +99,63 @@ $(FLOW_OUT)/%.gds: $(FLOW_OUT)/%.odb flow/gds.py
 gds: $(FLOW_OUT)/$(LAYOUT).gds
 
 # ECO
-# The start is release 1.1's final layout, which must come out bit for bit
-# as released. The patch takes the cones of the registers whose inputs
-# changed from the new synthesis, and the ECO stages place and route it.
-$(FLOW_OUT)/start.ok: $(FLOW_OUT)/final.odb $(START_DEF_SHA256)
-	@expected=$$(awk '{print $$1}' $(START_DEF_SHA256)); actual=$$(sha256sum $(FLOW_OUT)/final.def | awk '{print $$1}'); \
+# An ECO starts from the released layout, rebuilt bit for bit, and leaves
+# rtl/ and the flow as they are. eco/NAME/ holds the change as a patch to a
+# copy of the design's files (rtl.patch), the start's DEF SHA-256
+# (start.sha256) and its own sign-off configuration (signoff.toml).
+ECO ?= none
+ECO_DIR ?= eco/$(ECO)
+ECO_OUT ?= build/eco/$(ECO)
+ECO_START ?= build/flow
+export ECO_START
+SPARE_PREFIX = $(shell sed -n 's/^set spare_prefix //p' flow/settings.tcl)
+ECO_DESIGN_FILES = $(addprefix $(ECO_OUT)/src/,$(DESIGN_FILES))
+
+$(ECO_OUT)/start.ok: $(ECO_START)/final.odb $(ECO_DIR)/start.sha256
+	@mkdir -p $(@D)
+	@expected=$$(awk '{print $$1}' $(ECO_DIR)/start.sha256); actual=$$(sha256sum $(ECO_START)/final.def | awk '{print $$1}'); \
 	  if [ "$$expected" != "$$actual" ]; then \
-	    echo "FAIL start: $(FLOW_OUT)/final.def has SHA-256 $$actual, release 1.1's is $$expected"; rm -f $@; exit 1; \
+	    echo "FAIL start: $(ECO_START)/final.def has SHA-256 $$actual, the release's is $$expected"; rm -f $@; exit 1; \
 	  fi; \
-	  echo "start: $(FLOW_OUT)/final.def is release 1.1's layout (SHA-256 $$actual)"; echo "$$actual" > $@
+	  echo "start: $(ECO_START)/final.def is the released layout (SHA-256 $$actual)"; echo "$$actual" > $@
 
-start: $(FLOW_OUT)/start.ok
+start: $(ECO_OUT)/start.ok
 
-ECO_PATCH_INPUTS = $(SYNTH_DIR)/sed.v $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def scripts/eco_patch.py
+$(ECO_OUT)/src.inputs: hash-inputs
+	@$(call content_stamp,design.json $(DESIGN_FILES) $(ECO_DIR)/rtl.patch,true)
 
-$(FLOW_OUT)/8_patch.data.inputs: hash-inputs $(FLOW_OUT)/start.ok $(SYNTH_DIR)/sed.v
-	@$(call content_stamp,$(ECO_PATCH_INPUTS) $(CELL_LIBS),true)
+$(ECO_OUT)/src.ok: $(ECO_OUT)/src.inputs
+	rm -rf $(ECO_OUT)/src
+	mkdir -p $(ECO_OUT)/src
+	cp --parents design.json $(DESIGN_FILES) $(ECO_OUT)/src
+	if [ -s $(ECO_DIR)/rtl.patch ]; then patch -p1 -d $(ECO_OUT)/src < $(ECO_DIR)/rtl.patch; fi
+	touch $@
 
-$(FLOW_OUT)/8_patch.data.tcl: $(FLOW_OUT)/8_patch.data.inputs
-	python3 scripts/eco_patch.py --new $(SYNTH_DIR)/sed.v --start $(FLOW_OUT)/final.v --def $(FLOW_OUT)/final.def \
-	  $(addprefix --lib ,$(CELL_LIBS)) --ignore-port 'scan_out*' --out $@.new --report $(FLOW_OUT)/8_patch.data.txt
+# synthesis of the copy, in a make of its own
+.PHONY: eco-synth
+eco-synth: $(ECO_OUT)/src.ok
+	$(MAKE) synth SYNTH_DIR=$(ECO_OUT)/synth DESIGN_FILES="$(ECO_DESIGN_FILES)"
+
+ECO_PATCH_INPUTS = $(ECO_OUT)/synth/sed.v $(ECO_START)/final.v $(ECO_START)/final.def scripts/eco_patch.py
+
+$(ECO_OUT)/flow/8_patch.data.inputs: hash-inputs $(ECO_OUT)/start.ok eco-synth
+	@$(call content_stamp,$(ECO_PATCH_INPUTS) $(CELL_LIBS),echo $(ECO))
+
+$(ECO_OUT)/flow/8_patch.data.tcl: $(ECO_OUT)/flow/8_patch.data.inputs
+	python3 scripts/eco_patch.py --new $(ECO_OUT)/synth/sed.v --start $(ECO_START)/final.v --def $(ECO_START)/final.def \
+	  $(addprefix --lib ,$(CELL_LIBS)) --ignore-port 'scan_out*' --spares '$(SPARE_PREFIX)*' --prefix $(ECO)_ \
+	  --out $@.new --report $(ECO_OUT)/flow/8_patch.data.txt
 	mv $@.new $@
 
-$(eval $(call stage,8_patch,eco_patch,$(FLOW_OUT)/final.odb $(FLOW_OUT)/8_patch.data.tcl))
+# the stages run in a make of their own, whose FLOW_OUT is the ECO's
+ifneq ($(ECO_STAGES),)
+$(eval $(call stage,8_patch,eco_patch,$(ECO_START)/final.odb $(FLOW_OUT)/8_patch.data.tcl))
 $(eval $(call stage,9_eco,eco_route,$(FLOW_OUT)/8_patch.odb))
+endif
 
 .PHONY: start eco
-eco: $(FLOW_OUT)/9_eco.odb
+eco: $(ECO_OUT)/flow/8_patch.data.tcl
+	$(MAKE) $(ECO_OUT)/flow/9_eco.odb ECO_STAGES=1 FLOW_OUT=$(ECO_OUT)/flow ECO_START=$(ECO_START) LAYOUT=9_eco
 
 # the ECO layout with the patch's cells, clock gates and rerouted nets marked
 picture-eco: $(FLOW_OUT)/$(LAYOUT).odb

@@ -2,7 +2,9 @@ source flow/settings.tcl
 source flow/common.tcl
 
 read_libraries
-read_db $out_dir/final.odb
+# the released layout, from the main flow's folder
+set start_dir [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : $out_dir}]
+read_db $start_dir/final.odb
 set ::clock_tree_built 1
 read_timing_setup
 file mkdir $report_dir

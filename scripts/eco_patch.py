@@ -403,11 +403,17 @@ def main():
     parser.add_argument("--prefix", default="eco12_")
     parser.add_argument("--ignore-port", action="append", default=[],
                         help="output ports (glob) that the layout adds, such as scan outputs")
+    parser.add_argument("--spares", action="append", default=[],
+                        help="instances (glob) of the start that take no part in the function")
     args = parser.parse_args()
 
     liberty = read_liberty(args.lib)
     new = Netlist(args.new)
     start = Netlist(args.start)
+    # spare cells and their tie nets are neither compared nor reused
+    spares = [n for n in start.insts if any(fnmatch.fnmatchcase(n, p) for p in args.spares)]
+    for name in spares:
+        del start.insts[name]
     places = read_def_places(args.def_file)
     new_eval = Evaluator(new, liberty)
     start_eval = Evaluator(start, liberty)
@@ -533,6 +539,7 @@ def main():
         report.write(f"eco patch from {args.new} onto {args.start}\n")
         report.write(f"compared pins: {len(new_points)}; changed: {len(changed)}\n")
         report.write(f"output ports left out: {len(ignored)} ({', '.join(args.ignore_port)})\n")
+        report.write(f"spare cells left out: {len(spares)} ({', '.join(args.spares)})\n")
         for inst, pin in changed:
             old_net = start_points[(inst, pin)]
             report.write(f"  changed {inst}/{pin}: start net {old_net}\n")

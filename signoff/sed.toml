@@ -3,15 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sed.v"
-def = "build/flow/9_eco.def"
-gds = "build/flow/9_eco.gds"
-
-# release 1.2 is an ECO on release 1.1's routed layout
-[frozen]
-start = "build/flow/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_062907_"]
-reason = "the ECO sweeps _062907_, the inverter that drove the response gate's old enable and drives nothing once the gate takes its new cone"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -84,52 +77,52 @@ workload = "test=workload"
 
 [[fault]]
 name = "scan_enable_tied"
-build = "tclsh tests/faults/scan_enable_tied.tcl build/flow/9_eco.v"
+build = "tclsh tests/faults/scan_enable_tied.tcl build/flow/final.v"
 command = "make scan-shift"
 says = "FAIL scan-shift: 1 of 16 chains lost or changed bits"
-needs = ["build/flow/9_eco.v"]
+needs = ["build/flow/final.v"]
 
 [[fault]]
 name = "scan_input_cut"
-build = "tclsh tests/faults/scan_input_cut.tcl build/flow/9_eco.v"
+build = "tclsh tests/faults/scan_input_cut.tcl build/flow/final.v"
 command = "make scan-shift"
 says = "leads to 0 scan inputs or ports"
-needs = ["build/flow/9_eco.v"]
+needs = ["build/flow/final.v"]
 
 [[fault]]
 name = "filled_reset_removed_netlist"
-build = "tclsh tests/faults/filled_reset_removed.tcl build/flow/9_eco.v"
+build = "tclsh tests/faults/filled_reset_removed.tcl build/flow/final.v"
 command = "make four-state"
 says = "FAIL four-state netlist"
-needs = ["build/flow/9_eco.v"]
+needs = ["build/flow/final.v"]
 
 [[fault]]
 name = "filled_reset_removed_rtl"
 patch = "tests/faults/filled_reset_removed.patch"
 command = "make four-state"
 says = "FAIL four-state rtl"
-needs = ["build/flow/9_eco.v"]
+needs = ["build/flow/final.v"]
 
 [[fault]]
 name = "gates_bypassed"
 build = "make -f tests/faults/faults.mk gates_bypassed"
 command = "make check-gating"
 says = "FAIL check-gating"
-needs = ["build/flow/9_eco.odb"]
+needs = ["build/flow/final.odb"]
 
 [[fault]]
 name = "cells_slvt"
 build = "make -f tests/faults/faults.mk cells_slvt"
 command = "make check-slvt"
 says = "FAIL check-slvt"
-needs = ["build/flow/9_eco.odb"]
+needs = ["build/flow/final.odb"]
 
 [[fault]]
 name = "outline_resized"
 build = "make -f tests/faults/faults.mk outline_resized"
 command = "make check-utilization"
 says = "FAIL check-utilization"
-needs = ["build/flow/1_floorplan.odb", "build/flow/9_eco.odb"]
+needs = ["build/flow/1_floorplan.odb", "build/flow/final.odb"]
 
 [[fault]]
 name = "ahead_enable_narrow"
@@ -139,23 +132,10 @@ says = "FAIL hold u_ahead_gate"
 
 [[fault]]
 name = "netlist_oversized"
-build = "python3 tests/faults/netlist_oversized.py eco/release_1.1.v"
-command = "make build/flow/1_floorplan.odb THREADS=4"
+build = "python3 tests/faults/netlist_oversized.py build/synth/sed.v"
+command = "make -o build/synth/sed.v build/flow/1_floorplan.odb THREADS=4"
 says = "does not fit the outline"
-needs = ["build/flow/1_floorplan.odb"]
-
-[[fault]]
-name = "start_drifted"
-build = "sed -i 's/^set hold_margin 10$/set hold_margin 11/' flow/settings.tcl"
-command = "make start THREADS=4"
-says = "FAIL start"
-
-[[fault]]
-name = "eco_margin_raised"
-build = "sed -i 's/^set eco_slack_margin 0$/set eco_slack_margin 50/' flow/settings.tcl"
-command = "make -o build/flow/8_patch.odb build/flow/9_eco.odb THREADS=4"
-says = "the patch misses timing"
-needs = ["build/flow/8_patch.odb", "build/flow/8_patch.nets"]
+needs = ["build/synth/sed.v", "build/flow/1_floorplan.odb"]
 
 [[fault]]
 name = "macro_turned"
@@ -179,15 +159,15 @@ says = "FAIL port-rules"
 
 [[fault]]
 name = "idle_toggle"
-build = "tclsh tests/faults/idle_toggle.tcl build/flow/9_eco.v"
+build = "tclsh tests/faults/idle_toggle.tcl build/flow/final.v"
 command = "make power"
 says = "FAIL power: two passes"
 release = true
-needs = ["build/flow/9_eco.v", "build/flow/9_eco.spef"]
+needs = ["build/flow/final.v", "build/flow/7_route.spef"]
 
 [[fault]]
 name = "model_underived"
-build = "make -o build/flow/9_eco.odb -o build/views/sed.lef -o build/views/sed.v -o build/views/sed.spef -o build/views/sed.sdc views-models VIEWS_DERATES=0"
+build = "make -o build/flow/final.odb -o build/views/sed.lef -o build/views/sed.v -o build/views/sed.spef -o build/views/sed.sdc views-models VIEWS_DERATES=0"
 command = "make views-compare"
 says = "FAIL model_timing"
-needs = ["build/flow/9_eco.odb", "build/views/sed.spef", "build/views/sed.v", "build/views/sed.sdc", "build/views/sed.lef"]
+needs = ["build/flow/final.odb", "build/views/sed.spef", "build/views/sed.v", "build/views/sed.sdc", "build/views/sed.lef"]
