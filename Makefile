@@ -189,11 +189,11 @@ CHECK_THREADS ?= 4
 CHECK_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 CHECK_RUN = SIM_RUN='$(SIM_RUN)' CHECK_SIM='$(CHECK_SIM)' THREADS=$(THREADS)
 CELL_LIBS = $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
-CHECK_TARGETS = check-slvt check-gating check-utilization scan-shift four-state port-rules port-rules-mutants crossing-hold power
+CHECK_TARGETS = check-slvt check-gating check-utilization check-spares scan-shift four-state port-rules port-rules-mutants crossing-hold power
 
 .PHONY: checks $(CHECK_TARGETS)
 
-checks: check-slvt check-gating check-utilization scan-shift four-state port-rules crossing-hold
+checks: check-slvt check-gating check-utilization check-spares scan-shift four-state port-rules crossing-hold
 
 $(CHECK_TARGETS) $(CHECK_OUT)/cells.v: THREADS = $(CHECK_THREADS)
 
@@ -215,6 +215,11 @@ check-gating:
 check-utilization:
 	CHECK_DB=$(CHECK_DB) CHECK_REPORT_ONLY=1 $(LAYOUT_RUN) scripts/check_utilization.tcl 2>&1 | grep -E '^(note|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
 	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(LAYOUT_RUN) scripts/check_utilization.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
+
+# spares by kind and cluster, their pins, and the reach of every register
+check-spares:
+	mkdir -p $(CHECK_OUT)
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECK_OUT)/spares.txt $(LAYOUT_RUN) scripts/check_spares.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
 
 scan-shift: $(CHECK_OUT)/cells.v
 	$(CHECK_RUN) scripts/scan_shift.sh $(CHECK_NETLIST) $< $(CHECK_OUT)/scan-shift

@@ -171,3 +171,17 @@ build = "make -o build/flow/final.odb -o build/views/sed.lef -o build/views/sed.
 command = "make views-compare"
 says = "FAIL model_timing"
 needs = ["build/flow/final.odb", "build/views/sed.spef", "build/views/sed.v", "build/views/sed.sdc", "build/views/sed.lef"]
+
+[[fault]]
+name = "spare_cluster_deleted"
+build = "make -f tests/faults/faults.mk spare_cluster_deleted"
+command = "make check-spares"
+says = "FAIL check-spares clusters"
+needs = ["build/flow/final.odb", "build/flow/spare_clusters.txt"]
+
+[[fault]]
+name = "spare_output_joined"
+build = "make -f tests/faults/faults.mk spare_output_joined"
+command = "make check-spares"
+says = "FAIL check-spares outputs"
+needs = ["build/flow/final.odb", "build/flow/spare_clusters.txt"]

@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 THREADS = 4
-DATABASE_FAULTS = gates_bypassed cells_slvt outline_resized macro_turned pin_moved
+DATABASE_FAULTS = gates_bypassed cells_slvt outline_resized macro_turned pin_moved spare_cluster_deleted spare_output_joined
 
 .PHONY: $(DATABASE_FAULTS)
 
