@@ -42,7 +42,7 @@ set stream [open $clusters_file]
 while {[gets $stream line] >= 0} {
   lassign $line cluster x y
   set prefix $spare_prefix$cluster
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
 
   set row [expr {int(([dbu $y] - [$core yMin]) / $row_height)}]
   set row [expr {min($row, int([$core dy] / $row_height) - 2)}]

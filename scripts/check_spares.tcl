@@ -133,7 +133,7 @@ set open_outputs 0
 set flops 0
 set gated_flops {}
 dict for {cluster slots} $clusters {
-  set tie_name ${spare_prefix}${cluster}_tie
+  set tie_name ${spare_prefix}${cluster}_low
   dict for {slot inst} $slots {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -204,8 +204,8 @@ foreach net [$block getNets] {
   if {[string first $spare_prefix $name] != 0} {
     continue
   }
-  if {![regexp {^(c\d\d+)_tie$} [string range $name [string length $spare_prefix] end] -> cluster]} {
-    fault names "net $name does not read as ${spare_prefix}cNN_tie"
+  if {![regexp {^(c\d\d+)_low$} [string range $name [string length $spare_prefix] end] -> cluster]} {
+    fault names "net $name does not read as ${spare_prefix}cNN_low"
     continue
   }
   incr tie_nets
@@ -237,8 +237,8 @@ foreach net [$block getNets] {
   }
 }
 foreach cluster [dict keys $clusters] {
-  if {[$block findNet ${spare_prefix}${cluster}_tie] eq "NULL"} {
-    fault tie_nets "$cluster has no net ${spare_prefix}${cluster}_tie"
+  if {[$block findNet ${spare_prefix}${cluster}_low] eq "NULL"} {
+    fault tie_nets "$cluster has no net ${spare_prefix}${cluster}_low"
   }
 }
 

@@ -48,7 +48,7 @@ dict for {cluster centre} $centres {
 }
 
 # the tie net is unlocked first, since its pins cannot be taken off a locked net
-set tie_net [$block findNet ${spare_prefix}${chosen}_tie]
+set tie_net [$block findNet ${spare_prefix}${chosen}_low]
 if {$tie_net ne "NULL"} {
   $tie_net setDoNotTouch 0
 }
