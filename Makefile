@@ -109,7 +109,7 @@ ECO_OUT ?= build/eco/$(ECO)
 ECO_START ?= build/flow
 export ECO_START
 SPARE_PREFIX = $(shell sed -n 's/^set spare_prefix //p' flow/settings.tcl)
-ECO_DESIGN_FILES = $(addprefix $(ECO_OUT)/src/,$(DESIGN_FILES))
+ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_OUT)/design.json"))["files"]))')
 
 $(ECO_OUT)/start.ok: $(ECO_START)/final.odb $(ECO_DIR)/start.sha256
 	@mkdir -p $(@D)
@@ -129,6 +129,9 @@ $(ECO_OUT)/src.ok: $(ECO_OUT)/src.inputs
 	mkdir -p $(ECO_OUT)/src
 	cp --parents design.json $(DESIGN_FILES) $(ECO_OUT)/src
 	if [ -s $(ECO_DIR)/rtl.patch ]; then patch -p1 -d $(ECO_OUT)/src < $(ECO_DIR)/rtl.patch; fi
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d.update({key: [sys.argv[2] + "/" + name for name in d.get(key, [])] for key in ("files", "inc")}); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_OUT)/src/design.json $(ECO_OUT)/src $(ECO_OUT)/design.json
 	touch $@
 
 # synthesis of the copy, in a make of its own
