@@ -375,6 +375,17 @@ $(VIEWS_OUT)/check.txt: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_OUT)/timing.txt 
 	done
 	mv $@.new $@
 
+# The windows that sign-off's DRC draws checked, read from their clips, and
+# the share of the die that they cover together. DRC_DRAWS lists
+# LABEL=FOLDER for each draw's --out; the target fails until every window
+# of the die is covered.
+DRC_DRAWS ?= default=$(SIGNOFF_OUT)
+
+.PHONY: drc-windows
+drc-windows:
+	mkdir -p $(CHECK_OUT)
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) --report $(CHECK_OUT)/drc_windows.txt
+
 # release: every stage and view, the whole sign-off, then the own checks
 # The sign-off takes about 25 minutes and up to 36 GB, so nothing else runs
 # beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
