@@ -383,6 +383,8 @@ foreach inst [$block getInsts] {
     set kind "taps"
   } elseif {[$master isBlock]} {
     set kind "SRAMs"
+  } elseif {[string match $::spare_prefix* $instance]} {
+    set kind "spare cells"
   } elseif {$type in {CORE_TIEHIGH CORE_TIELOW}} {
     set kind "tie cells"
   } elseif {[is_hold_buffer $inst]} {
@@ -391,7 +393,7 @@ foreach inst [$block getInsts] {
     set kind "port buffers"
   } elseif {[string match clkbuf_* $instance] || [string match *_clock_buffer $instance]} {
     set kind "clock tree buffers"
-  } elseif {[regexp {^eco\d+_cell_\d+$} $instance]} {
+  } elseif {[regexp {^\w+_cell_\d+$} $instance]} {
     set kind "ECO cells"
   } elseif {[regexp {^[a-z]+(_[a-z]+)*\d+$} $instance]} {
     set kind "other repair cells"
@@ -421,7 +423,7 @@ if {[llength $untimed] > 0} {
 }
 lappend lines "" [format "%-22s %8s" cells count]
 set placed 0
-foreach kind {"logic from synthesis" "clock tree buffers" "hold buffers" "port buffers" "other repair cells" "ECO cells" "tie cells" "other"} {
+foreach kind {"logic from synthesis" "clock tree buffers" "hold buffers" "port buffers" "other repair cells" "ECO cells" "spare cells" "tie cells" "other"} {
   if {[dict exists $kinds $kind]} {
     lappend lines [format "%-22s %8d" $kind [dict get $kinds $kind]]
     incr placed [dict get $kinds $kind]

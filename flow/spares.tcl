@@ -15,6 +15,50 @@ foreach inst [$block getInsts] {
 }
 close $stream
 
+# Leaf gates of the core clock, which drive flops, clock the spare flops:
+# clocked there, they stay timed, and their clocks stop with the gate's.
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+    continue
+  }
+  if {[lindex [clock_path [$inst findITerm CLK]] 0] ne $core_clock} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set drives_flop 0
+  foreach iterm [$gated getITerms] {
+    set load [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$load isSequential] && [$load findMTerm GCLK] eq "NULL"} {
+      set drives_flop 1
+      break
+    }
+  }
+  if {$drives_flop} {
+    set box [$inst getBBox]
+    lappend leaf_gates [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $gated]
+  }
+}
+if {[llength $leaf_gates] == 0} {
+  error "no leaf clock gate of $core_clock for the spare flops"
+}
+
+proc nearest_gate {x y} {
+  set best ""
+  foreach gate $::leaf_gates {
+    lassign $gate gate_x gate_y net
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set clusters_file $out_dir/spare_clusters.txt
 puts [exec python3 scripts/spare_plan.py $sinks_file $clusters_file \
   --per-cluster $spare_sinks_per_cluster --reach $spare_reach_placed --seed $place_seed]
@@ -36,12 +80,12 @@ foreach {name count} $spare_kinds {
 }
 set half [expr {([llength $masters] + 2) / 2}]
 set spare_count 0
-set clock_net [[$block findBTerm $core_clock] getNet]
 
 set stream [open $clusters_file]
 while {[gets $stream line] >= 0} {
   lassign $line cluster x y
   set prefix $spare_prefix$cluster
+  set clock_net [nearest_gate [dbu $x] [dbu $y]]
   set tie_net [odb::dbNet_create $block ${prefix}_low]
 
   set row [expr {int(([dbu $y] - [$core yMin]) / $row_height)}]
@@ -69,9 +113,9 @@ while {[gets $stream line] >= 0} {
     incr cursor [expr {[$master getWidth] + $gap}]
     incr placed_in_row
 
-    # A flop with a tied clock is an unclocked register to the timer, so
-    # spare flops hang on the core clock. The tree builder reconnects their
-    # clock pins, so they are protected only once the tree is built.
+    # A flop with a tied clock is an unclocked register to the timer. The
+    # tree builder reconnects the spare flops' clock pins, so they are
+    # protected only once the tree is built.
     set flop [expr {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"}]
     foreach iterm [$inst getITerms] {
       if {$flop && [[$iterm getMTerm] getName] eq "CLK"} {

@@ -78,15 +78,27 @@ if {$total == 0} {
   exit 1
 }
 
-# Spare flops hang on the ungated clock and take no part in the function,
-# so they are left out of the figure, and the limit must hold with them
-# counted as ungated too.
+# Spare flops take no part in the function, so they are left out of the
+# figure. The limit must also hold with them counted as they are clocked,
+# and with them counted as ungated.
+set spare_gated 0
+foreach flop $spare_flops {
+  lassign [clock_path [$flop findITerm CLK]] port gates
+  if {$port ni [list $core_clock $test_clock]} {
+    puts "FAIL check-gating: the clock of [$flop getName] leads to '$port', not to a clock port"
+    exit 1
+  }
+  if {[llength $gates] > 0} {
+    incr spare_gated
+  }
+}
 set share [expr {100.0 * $gated / $total}]
 set spares [llength $spare_flops]
-set share_with_spares [expr {100.0 * $gated / ($total + $spares)}]
-set verdict [expr {$share >= $limit_pct && $share_with_spares >= $limit_pct ? "PASS" : "FAIL"}]
-puts [format "%s check-gating: %.2f%% of flip-flops behind a clock gate, %d of %d in %s, limit %.0f%%; %d on an ungated clock; %.2f%% with the %d spare flip-flops counted as ungated" \
-  $verdict $share $gated $total [file tail $database] $limit_pct $ungated $share_with_spares $spares]
+set share_as_clocked [expr {100.0 * ($gated + $spare_gated) / ($total + $spares)}]
+set share_ungated [expr {100.0 * $gated / ($total + $spares)}]
+set verdict [expr {min($share, $share_as_clocked, $share_ungated) >= $limit_pct ? "PASS" : "FAIL"}]
+puts [format "%s check-gating: %.2f%% of flip-flops behind a clock gate, %d of %d in %s, limit %.0f%%; %d on an ungated clock; with the %d spare flip-flops, %d of them gated, %.2f%%, or %.2f%% with all of them counted as ungated" \
+  $verdict $share $gated $total [file tail $database] $limit_pct $ungated $spares $spare_gated $share_as_clocked $share_ungated]
 
 # The plan hangs no lane register from the lane's root gate alone, so that
 # an idle lane's clock stops at its own register groups.

@@ -410,8 +410,16 @@ def main():
     liberty = read_liberty(args.lib)
     new = Netlist(args.new)
     start = Netlist(args.start)
-    # spare cells and their tie nets are neither compared nor reused
-    spares = [n for n in start.insts if any(fnmatch.fnmatchcase(n, p) for p in args.spares)]
+    # Unused spare cells, whose outputs are open, and their tie nets are
+    # neither compared nor reused. A spare that an earlier ECO took drives
+    # logic and counts as logic.
+    probe = Evaluator(start, liberty)
+    loaded = set(probe.loads) | set(start.ports)
+    def unused(name):
+        master, pins = start.insts[name]
+        return not any(net in loaded for pin, net in pins.items()
+                       if net is not None and probe.is_output(master, pin))
+    spares = [n for n in start.insts if any(fnmatch.fnmatchcase(n, p) for p in args.spares) and unused(n)]
     for name in spares:
         del start.insts[name]
     places = read_def_places(args.def_file)
