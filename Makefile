@@ -160,6 +160,13 @@ endif
 eco: $(ECO_OUT)/flow/8_patch.data.tcl
 	$(MAKE) $(ECO_OUT)/flow/9_eco.odb ECO_STAGES=1 FLOW_OUT=$(ECO_OUT)/flow ECO_START=$(ECO_START) LAYOUT=9_eco
 
+# the layout with the spare clusters marked
+picture-spares: $(FLOW_OUT)/$(LAYOUT).odb
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(LAYOUT) nice openroad -gui -no_splash flow/picture_spares.tcl > $(FLOW_OUT)/picture_spares.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/picture_spares.log; exit 1; }
+
+.PHONY: picture-spares
+
 # the ECO layout with the patch's cells, clock gates and rerouted nets marked
 picture-eco: $(FLOW_OUT)/$(LAYOUT).odb
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(LAYOUT) nice openroad -gui -no_splash flow/picture_eco.tcl > $(FLOW_OUT)/picture_eco.log 2>&1 \
