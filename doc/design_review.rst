@@ -7,7 +7,8 @@ against its budgets. Each finding was shown by a failing case. Rows R1 to R15
 come from the review of the architecture, and rows S1 and S2 from a second
 review of the plan. Rows P1 to P3 come from the power recovery after
 release 1.0 (runs r12 and r14), and row E1 from the reports of release 1.1
-(run r17). The plan ("Plan of the sed block") carries every
+(run r17). Rows C1 to C5 come from a review of the plan's section "Spare
+cells" for release 1.3, made before the spares' final layout. The plan ("Plan of the sed block") carries every
 fix. The last column names the run, check or script that covers each
 finding, and a test marked as planned does not exist yet.
 
@@ -258,3 +259,65 @@ finding, and a test marked as planned does not exist yet.
        and on the RTL with only the reset terms taken out), ``make power
        POWER_DELAYS=1`` and sign-off's crossings check (r17), ``make
        four-state``
+   * - C1
+     - Spare flip-flops on the free clock. With their clock pins on the
+       ungated ``core_clk`` tree, the 146 spare flip-flops raised the sinks
+       of the free tree from 339 to 485, and the tree builder added 34 clock
+       buffers that drove spares alone. At TT the spares' clock pins drew
+       0.160 mW and those buffers 0.127 mW, in every load and in idle, against
+       the 1.4 uW of leakage that the plan gave as their cost. Idle would rise
+       by about 18% and the one-pass share by about half a point.
+     - medium
+     - Each spare flip-flop takes the gated clock of the nearest leaf gate of
+       ``core_clk``, so it is timed, needs no branch of its own and stops
+       with that gate. The plan gives the measured power cost.
+     - ``make check-spares`` (clocks), ``make check-gating``, ``make power``
+       on the layout with spares (r20)
+   * - C2
+     - Spare clock gate in shift. The plan tied the spare gate's test enable
+       low and said only that an ECO connects its clock to a leaf. An ECO
+       that hangs scan flops behind it, such as the gather's link registers
+       on the free clock, then breaks their chain in shift, and a gate fed
+       from a balanced leaf adds about 25 ps at FF to it, against about 20 ps
+       of hold on a direct scan hop.
+     - medium
+     - The plan's "Spare clock gate" paragraph: the ECO connects the test
+       enable to the nearest ``scan_en`` net and takes the clock from the
+       leaf buffer's input, and hold at FF is timed again in both modes.
+     - none yet: applies to the first metal-only ECO, whose flow must run
+       ``make scan-shift`` and the hold reports
+   * - C3
+     - A used spare keeps its name. After a metal-only ECO wires in, for
+       example, ``spare_c71_AND3x1_0``, the next ECO's patch script, told to
+       leave ``spare_*`` out, would delete that driver, so the pin it drives
+       would compare as changed and be patched again, and a used spare
+       flip-flop would stop the script as a register in one netlist only.
+       ``make check-spares`` fails on every such ECO layout, since a used
+       spare is its own fault ``spare_output_joined``.
+     - medium
+     - ``scripts/eco_patch.py`` leaves out only the spares whose outputs are
+       open and counts a spare that drives anything as logic. The plan and
+       the ECO procedure say that ``make check-spares`` must be given the
+       spares that an ECO took.
+     - the empty-patch ECO on release 1.3 (r20); the check's list of used
+       spares is not written yet
+   * - C4
+     - Kinds short of release 1.2's patch. The request gate's new enable is
+       an AND of six terms (AND2 into AND3 into AND3), which one AND3 and two
+       AND2 cannot build, and the next cluster was up to 43.5 um away. A
+       register bit with a load mux takes both inverters, for the select and
+       for the flip-flop's QN, leaving none for a second change.
+     - low
+     - A cluster holds two AND3 and three inverters (19 cells, 2.333 um2).
+     - ``make check-spares`` (clusters)
+   * - C5
+     - Gaps in the section. It did not say how spare flip-flops count in
+       the gated share, the scan section still said that every flip-flop is
+       on a chain, the utilization cost was missing, and the spare
+       flip-flops go without dont_touch through the placement's repair.
+     - low
+     - The plan states the counting (left out, and the limit held with them
+       counted as clocked and as ungated), the scan section speaks of the
+       function's flip-flops, the costs table gives 0.25 points of
+       utilization, and the gap before the tree is explained.
+     - ``make check-gating``, ``make check-utilization``

@@ -741,7 +741,8 @@ through an SRAM rests on its typical-only view.
 Scan
 ----
 
-Every flip-flop is a scan flop on one of 16 chains. Chains 0 to 14 hold the
+Every flip-flop of the function is a scan flop on one of 16 chains (the
+spare flip-flops are on none, see "Spare cells"). Chains 0 to 14 hold the
 core domain's flip-flops, balanced within 10% (about 1,060 each at 16,000
 flip-flops), and chain 15 holds the APB domain's. ``scan_in`` enters on the
 west edge and ``scan_out`` leaves on the east edge. ASAP7's scan flop has only
@@ -767,6 +768,200 @@ held the flow would neither time nor repair hold in shift. Sign-off's modes
 hold them by case analysis (design review, R7). A chain stays inside one
 gated subtree where the balance allows, because a hop between subtrees has
 little hold margin at FF.
+
+Spare cells
+-----------
+
+The block carries spare cells so that a fix after tape-out can change metal
+and vias only. They stand in clusters spread over the logic, each a small
+set of gates, two flip-flops, a clock gate and a tie cell. A metal-only ECO
+takes the spares it needs from the clusters nearest to the logic it
+changes, cuts their inputs from the tie net and wires them in.
+
+Kinds. A cluster holds the cells of any one of the changes below, and of
+most pairs of them. The kinds and counts follow from those changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells it takes
+   * - terms added to a clock gate's enable, as in release 1.2's patch
+       (``start && !rst`` into the bridge's request gate and
+       ``access && !rst`` into the core's response gate)
+     - the request gate's new enable is an AND of six terms (an AND2 into an
+       AND3 into an AND3), and the response gate's an AND2, so the whole
+       patch takes two AND3 and two AND2
+   * - a register bit with its load mux or enable
+     - a flip-flop, an AO22 as the mux with an inverter for its select, and
+       a second inverter where a reader needs the true output, since the
+       flip-flop has only QN; or the clock gate for the enable
+   * - a compare or saturation on a counter
+     - an XNOR or XOR for each compared bit, a NAND or NOR to combine them,
+       and an AOI21 or OAI21 to hold the count at its limit
+   * - an inverted or gated control signal
+     - an inverter, a NAND2, a NOR2 or an AND2
+   * - a clock gate
+     - the block's own gate cell, ICGx1
+   * - a new net of some length
+     - a buffer
+
+.. list-table:: Cells of one cluster (LVT, area from the LEF, leakage at TT
+   in the state of the tied inputs, from ``make check-spares``)
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - leakage (nW)
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - 0.583
+     - 4.29
+   * - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - 0.262
+     - 2.08
+   * - ``AND2x2_ASAP7_75t_L``
+     - 2
+     - 0.175
+     - 2.32
+   * - ``AND3x1_ASAP7_75t_L``
+     - 2
+     - 0.175
+     - 1.21
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 0.131
+     - 0.74
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 1 each
+     - 0.175
+     - 1.42
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - 0.233
+     - 1.62
+   * - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - 0.350
+     - 4.21
+   * - ``INVx1_ASAP7_75t_L``
+     - 3
+     - 0.131
+     - 1.56
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 0.073
+     - 1.32
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 0.044
+     - 0.00
+   * - cluster
+     - 19
+     - 2.333
+     - 20.8
+
+Spares are LVT, the flavour of most of the logic, because a metal-only ECO
+cannot change a cell's threshold and LVT leaks least.
+
+Ties. Each cluster has one tie-low cell, which drives every spare input of
+the cluster except the flip-flops' clocks. Low inputs hold every spare at a
+fixed state and the clock gate's output low. No tie-high is needed. One tie
+cell a cluster keeps the tie net short, so an ECO that takes a spare cuts its
+pins from a local net only.
+
+Spare flip-flops. ``DFFHQNx1`` has no reset and no scan pins, and its data
+input is tied low. A flip-flop with a tied clock is an unclocked register to
+the timer and fails the constraints check, so its clock pin is on the gated
+clock of the nearest leaf gate of ``core_clk`` (a gate that drives
+flip-flops). There it is timed, needs no branch of the tree of its own, and
+its clock stops whenever that gate is shut, idle included. The design's
+resets are synchronous, so no spare needs a reset pin. The spares are on no
+scan chain, because the chains hold scan flops only. A register that a
+metal-only ECO adds therefore stays out of the chains, which costs the
+stuck-at coverage of those few bits. A scan flop as the spare would need the
+chain cut and stitched again by the ECO. A fix in the APB domain moves the
+spare's clock to a leaf of ``apb_clk``, whose tree runs along the north edge.
+
+Spare clock gate. Its clock, enable and test enable are tied low. An ECO
+that uses it connects the test enable to the nearest net of the ``scan_en``
+tree, since a gate with its test enable low passes no clock in shift and
+would break the chains behind it. It takes the gate's clock from the input of
+the leaf buffer that the new registers would otherwise hang on, so that the
+gated leaf keeps the leaf's latency, and hold at FF is timed again in both
+modes.
+
+Placement. The clusters follow the registers. After global placement every
+flip-flop and clock gate of the function (17,773 at release 1.3) is
+grouped, one cluster for each 256, by k-medians in the Manhattan metric,
+seeded with the placer's seed. The clusters are thus densest where the
+registers are: in each lane's band above its SRAM, in the stager at the west
+end, in the gather and along the north edge with the register block and the
+bridge. Each centre then moves to the nearest register of its group, so that
+it lies in the rows, never on a macro or in a channel. A register still
+farther than 22 um from every centre gets a cluster of its own, by a greedy
+cover. The cluster's cells are put in two rows about its centre, and the
+legalizer settles them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - figure
+   * - reach
+     - the specification's distance from every flip-flop and clock gate of
+       the function to a full cluster, cell centre to cluster centre
+     - 30 um, Manhattan
+   * - reach at placement
+     - 30 um less about 8 um for the registers' moves in legalization,
+       repair and the tree, and for the spread of the cluster's own cells
+     - 22 um
+   * - registers per cluster
+     - 512 left 183 registers beyond 22 um on release 1.2's layout (worst
+       28 um), 256 left 2 (worst 23 um)
+     - 256
+   * - clusters
+     - 17,773 / 256, and 3 for reach
+     - 73
+   * - spare cells
+     - 73 x 18, and a tie cell in each cluster
+     - 1,314 and 73 tie cells, 1,387 cells
+   * - spare area
+     - 73 x 2.333 um2
+     - 170.3 um2, 1.6% of the routed cell area and 0.25 points of
+       utilization over the core
+   * - leakage at TT
+     - 73 x 20.8 nW
+     - 1.52 uW
+
+Names and protection. A cluster is ``spare_cNN``, numbered by its centre
+from south to north. Its cells are ``spare_cNN_<cell>_<i>`` (for example
+``spare_c07_NAND2x1_0``), its tie cell is ``spare_cNN_tie`` and the tie
+net ``spare_cNN_low``. An instance and a net of one name would trouble the
+simulator. Gates, tie cells and tie nets carry dont_touch from insertion, so
+that no repair, resize or sweep touches them. The flip-flops get it once the
+clock tree is built, because the tree builder reconnects their clock pins
+and stops at a dont_touch cell. Until then only the placement's repair and
+legalization run, which do not resize or remove a flip-flop whose data is
+tied and whose output is open. The ECO's sweep passes over dont_touch
+cells. The ECO's patch script leaves out the spares whose outputs are open
+and counts a spare that drives anything as logic, so a spare taken by one
+ECO is seen as logic by the next.
+
+Counting. The figure of flip-flops behind a clock gate leaves the spare
+flip-flops out, as they take no part in the function, and must hold with
+them counted as they are clocked and with them counted as ungated.
+
+Check. ``make check-spares`` counts spares by kind and cluster, fails on any
+spare pin joined to anything but its cluster's tie net (or, for a
+flip-flop's clock, the core clock's tree), and gives the worst reach over
+every flip-flop and clock gate of the function. Faults
+``spare_cluster_deleted`` and ``spare_output_joined`` show it failing. It
+treats a used spare as a fault, so on an ECO's layout it must be given the
+spares that the ECO took.
 
 Budgets
 -------
