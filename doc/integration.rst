@@ -3,9 +3,8 @@ Integration of the sed block
 
 The block ``sed`` is hardened as one flat level in ASAP7 and is handed to chip
 integration as a set of views of its routed layout. ``make views`` writes them
-into ``build/views/`` from the released layout's database (since release
-1.2 the ECO's ``9_eco``, see section "ECO procedure"), which it brings up to
-date first, and reads each of them back before it finishes. Its sessions run
+into ``build/views/`` from the released layout's database
+(``build/flow/final``), which it brings up to date first, and reads each of them back before it finishes. Its sessions run
 on ``VIEWS_THREADS`` threads (4 by default). What the block does at its ports and registers is
 specified in the document "Interface of the sed block". The plan ("Plan of the
 sed block") derives the floorplan, clocking and budgets that this document
@@ -23,7 +22,7 @@ Views
      - how it is made
    * - ``sed.gds``
      - layout of the block
-     - a copy of ``build/flow/9_eco.gds``, the routed DEF merged with the
+     - a copy of ``build/flow/final.gds``, the routed DEF merged with the
        cells' GDS, in which the nine SRAMs are empty cells because the kit
        has no layout for ``fakeram7_256x256``
    * - ``sed.lef``
@@ -854,57 +853,92 @@ group. In r12 (release 1.0) it gave 98.3 mW, 74.1 mW and 24.2 mW, with
 ECO procedure
 -------------
 
-Release 1.2 changes the RTL after release 1.1 was signed off, and is made as
-an ECO on release 1.1's routed layout, not as a new layout. The next change to
-the block follows the same steps, with the layout of the last release as its
-start.
+An ECO changes a released block without a new layout. It starts from the
+released layout, which the committed RTL and scripts rebuild bit for bit, and
+it leaves the RTL, the flow's scripts and ``signoff/sed.toml`` exactly as
+released. Everything that belongs to the change stands in ``eco/NAME/``.
 
-1. Change the RTL, then run the locked bench, coverage and mutants (``make
-   ci-signoff``), ``make formal``, ``make port-rules``, ``make
-   crossing-hold``, ``make four-state`` and ``make equivalence`` on it.
-2. Rebuild the start with ``make start``. The flow lays out the committed
-   netlist of the last release (``eco/release_1.1.v``, written by
-   ``scripts/start_netlist.sh`` from commit 48d5c99) with the committed
-   scripts, and the target fails unless ``build/flow/final.def`` has the
-   SHA-256 in ``eco/release_1.1.def.sha256``. No build folder and nothing
-   outside the repository is read. For a change after release 1.2, commit
-   release 1.2's synthesized netlist as well, so that ``make`` rebuilds
-   release 1.2's layout (this ECO on release 1.1's) and checks its hash, and
-   chain the new stages after ``9_eco``.
-3. ``make eco`` synthesizes the new RTL and derives the patch
-   (``scripts/eco_patch.py``, report ``build/flow/8_patch.data.txt``). Every
-   pin of a register, clock gate, macro or output port is matched by name,
-   and a pin has changed where the signature of its net differs, that is its
-   value over random words given to the register outputs and inputs with
-   ``scan_en`` and ``test_mode`` at 0. The changed pins' fan-in cones are
-   copied from the new netlist down to nets that the start already carries,
-   and those nets are reused. The scan outputs are left out, because the
-   layout stitches the chains. A register, macro or port that only one
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - contents
+   * - ``rtl.patch``
+     - the change to the design's files and the project's own tests, as a
+       patch with paths from the project's root. ``make`` applies it to a copy
+       in ``build/eco/NAME/src``, never to ``rtl/``.
+   * - ``start.sha256``
+     - the SHA-256 of the released ``build/flow/final.def``
+   * - ``signoff.toml``
+     - the ECO's own sign-off configuration. It includes
+       ``signoff/sed.limits.toml``, so the limits are the block's. It names
+       the copy's ``build/eco/NAME/design.json`` and synthesis, the ECO's
+       layout ``build/eco/NAME/flow/9_eco.def`` and ``.gds``, a
+       ``[frozen]`` table whose start is ``build/flow/final.def``, and the
+       ECO's own targets.
+
+Release 1.2 was made before this rule. It changed ``rtl/`` in place and
+turned ``signoff/sed.toml`` into the ECO's configuration. Release 1.3 is a
+new layout of that RTL, and its ``signoff/sed.toml`` judges the layout built
+from ``rtl/`` again. Release 1.2's start netlist, start hash and ECO faults
+are kept in its commit, 1801e40.
+
+1. Make the change on a scratch copy of the checkout. Run the locked bench,
+   coverage and mutants (``make ci-signoff``), ``make formal``, ``make
+   port-rules``, ``make crossing-hold``, ``make four-state`` and ``make
+   equivalence`` there, then write the difference of the design's files
+   as ``eco/NAME/rtl.patch``.
+2. ``make start ECO=NAME`` rebuilds the released layout and fails unless
+   ``build/flow/final.def`` has the SHA-256 in ``eco/NAME/start.sha256``.
+3. ``make eco ECO=NAME`` copies ``design.json`` and the design's files into
+   ``build/eco/NAME/src``, applies the patch there, writes
+   ``build/eco/NAME/design.json`` with the copy's paths and synthesizes the
+   copy into ``build/eco/NAME/synth``. It then derives the patch
+   (``scripts/eco_patch.py``, report
+   ``build/eco/NAME/flow/8_patch.data.txt``). Every pin of a register, clock
+   gate, macro or output port is matched by name, and a pin has changed where
+   the signature of its net differs, that is its value over random words
+   given to the register outputs and inputs with ``scan_en`` and
+   ``test_mode`` at 0. The changed pins' fan-in cones are copied from the new
+   netlist down to nets that the start already carries, and those nets are
+   reused. The spare cells (``spare_*``) and their tie nets are left out of
+   the compare and are never reused. The scan outputs are left out, because
+   the layout stitches the chains. A register, macro or port that only one
    netlist has stops the script, since that needs a larger ECO than this.
-4. Stage ``8_patch`` (``flow/eco_patch.tcl``) opens an incremental session of
-   the global router, adds the new cells and nets, moves the changed pins
-   onto them and sweeps every gate that then drives nothing. Each new cell
-   starts at the centre of the start cells that it joins. Fill within 4 um of
-   the new cells is removed, every start cell is set ``LOCKED`` around
-   ``detailed_placement`` and given its status back after it, and the gaps
-   are filled again. The wires of every touched net are destroyed before the
-   session closes. The report is ``build/flow/reports/eco_patch.txt``.
+   New cells and nets are named ``NAME_cell_N`` and ``NAME_net_N``.
+4. Stage ``8_patch`` (``flow/eco_patch.tcl``, in ``build/eco/NAME/flow``)
+   opens the released database and an incremental session of the global
+   router, adds the new cells and nets, moves the changed pins onto them and
+   sweeps every gate that then drives nothing. The sweep passes over
+   dont_touch cells, so the spares stay. Each new cell starts at the centre
+   of the start cells that it joins. Fill within 4 um of the new cells is
+   removed, every start cell is set ``LOCKED`` around ``detailed_placement``
+   and given its status back after it, and the gaps are filled again. The
+   wires of every touched net are destroyed before the session closes.
 5. Stage ``9_eco`` (``flow/eco_route.tcl``) routes the touched nets in
    detail and stops on any router violation or antenna fault. It extracts
    the parasitics, times each path through a pin of the patch at SS for setup
    and at SS and FF for hold, and stops when one has less slack than
-   ``eco_slack_margin`` (0 ps). Repair, where a patch needs it, is then
-   written for the patch's nets alone. The stage connects the supplies and
-   writes ``9_eco.def``, ``9_eco.v`` and ``9_eco.spef``.
-6. ``make gds views paths checks``, ``make ci-equivalence`` (the patched
-   netlist against the RTL) and ``make power POWER_DELAYS=1``, then DRC on
-   the default draw and further seeds.
-7. Sign off with the ``[frozen]`` table of ``signoff/sed.toml``, whose start
-   is ``build/flow/final.def``. It keeps the pins, their order, the outline,
-   the placement and the clock tree, and lists every swept cell under
-   ``except`` with its reason. Run ``signoff run`` with ``--record``, and
-   ``make signoff`` in a fresh clone followed by ``signoff run --release`` for
-   the release.
+   ``eco_slack_margin`` (0 ps).
+6. Run ``make gds views paths checks``, ``make ci-equivalence`` and ``make
+   power POWER_DELAYS=1`` with ``FLOW_OUT=build/eco/NAME/flow LAYOUT=9_eco``
+   and ``VIEWS_OUT`` of the ECO's own, then DRC on the default draw and on
+   further seeds.
+7. Sign off with ``signoff run eco/NAME/signoff.toml --record``, then run the
+   same in a fresh clone together with ``signoff run --release``.
+
+The stages above copy new cells onto every layer. A metal-only ECO takes
+each new cell from a spare of the same kind in the nearest full cluster
+instead (plan, "Spare cells"). It cuts the spare's inputs from the tie net,
+connects them and its output, and leaves the base layers untouched. That
+mapping is not yet written, and ``make check-spares`` counts a used spare as
+a fault, so the next ECO that uses spares must also give the check the list
+of spares it took.
+
+``make eco ECO=none`` with an empty patch and the hash of release 1.3's
+layout (run r20) compared 20,266 pins, found none changed, left out the
+1,241 spare cells and wrote a ``9_eco.def`` equal to the start.
 
 Sign-off state
 --------------
