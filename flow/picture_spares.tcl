@@ -38,12 +38,11 @@ if {[dict size $sums] == 0} {
 set die [$block getDieArea]
 set die_x1 [expr {double([$die xMax]) / $microns}]
 set die_y1 [expr {double([$die yMax]) / $microns}]
-gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    gui::set_display_controls "Layers/[$layer getName]" visible false
-  }
+foreach layer {M1 V1 M2 V2 M3 V3 V7 M8 V8 M9} {
+  gui::set_display_controls "Layers/$layer" visible false
 }
 
 # a ring and a name for each cluster
