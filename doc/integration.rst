@@ -779,14 +779,15 @@ Power
 The specification's power figures are standard-cell power at TT, from the
 testbench's three loads on the final netlist with the routed parasitics,
 over the steady window that each run prints, with zero-delay activity. The
-figures of release 1.2 come from ``make power`` on the ECO layout
+figures of release 1.3 come from ``make power`` on its layout (``final.def``
+with SHA-256 ce2c384dd0c9..., run r20). Those of release 1.2 come from ``make power`` on the ECO layout
 (``9_eco.def`` with SHA-256 16410b0bb372..., run r17), which gave release
 1.1's figures to the third decimal. Those of release 1.1 come from the layout
 of commit 017c034 (``final.def`` with SHA-256 b81dd8e6d1ad..., run r14), and
 those of release 1.0 from the layout of the closing run r12 (commit c976129,
 ``final.def`` with SHA-256 7d6f7a883f30...).
 
-.. list-table:: Standard cells at TT, mW, releases 1.2 and 1.1 (release 1.0)
+.. list-table:: Standard cells at TT, mW, release 1.3 / releases 1.2 and 1.1 (release 1.0)
    :header-rows: 1
 
    * - group
@@ -794,29 +795,33 @@ those of release 1.0 from the layout of the closing run r12 (commit c976129,
      - one pass (``+test=onepass``)
      - idle, clocks running (``+test=idle``)
    * - clock
-     - 6.587 (10.641)
-     - 3.935 (6.402)
-     - 0.960 (1.449)
+     - 6.695 / 6.587 (10.641)
+     - 4.039 / 3.935 (6.402)
+     - 1.042 / 0.960 (1.449)
    * - sequential
-     - 12.230 (12.435)
-     - 6.586 (6.944)
-     - 0.418 (0.951)
+     - 12.320 / 12.230 (12.435)
+     - 6.639 / 6.586 (6.944)
+     - 0.419 / 0.418 (0.951)
    * - combinational
-     - 6.850 (6.667)
-     - 3.773 (3.640)
-     - 0.177 (0.185)
+     - 6.724 / 6.850 (6.667)
+     - 3.593 / 3.773 (3.640)
+     - 0.180 / 0.177 (0.185)
    * - standard cells
-     - 25.668 (29.743)
-     - 14.293 (16.986)
-     - 1.555 (2.585)
+     - 25.740 / 25.668 (29.743)
+     - 14.272 / 14.293 (16.986)
+     - 1.641 / 1.555 (2.585)
    * - of which leakage
-     - 0.091 (0.095)
-     - 0.093 (0.098)
-     - 0.101 (0.106)
+     - 0.091 / 0.091 (0.095)
+     - 0.094 / 0.093 (0.098)
+     - 0.101 / 0.101 (0.106)
    * - share of two passes
      -
-     - 55.7% (57.1%), limit 60%
-     - 6.1% (8.7%), limit 15%
+     - 55.4% / 55.7% (57.1%), limit 60%
+     - 6.4% / 6.1% (8.7%), limit 15%
+
+The spare cells of release 1.3 add 1.5 uW of leakage. Their flip-flops hang
+on leaf gates of the core clock, and the clock group rose by 0.108 mW at two
+passes and 0.082 mW at idle with them and the rebuilt tree.
 
 Release 1.1 also holds release 1.0's figures as ceilings: at most 26.8 mW at
 two passes, one pass at most 57.1% of two passes and idle at most 2.585 mW.
@@ -832,7 +837,9 @@ SRAMs is an estimate.
 
 Glitches are not counted in the table. ``make power POWER_DELAYS=1`` replays
 each load on the netlist with the routed delays at TT and counts them
-(``runs/r11_power.rst``). On release 1.2's layout it ran to the end with no
+(``runs/r11_power.rst``). On release 1.3's layout it ran to the end of all
+three loads with no timing-check violation and gave 30.460, 16.848 and
+1.641 mW, ratios of 55.3% and 5.4% (run r20). On release 1.2's layout it ran to the end with no
 timing-check violation and gave 30.359, 16.880 and 1.555 mW, so glitches
 add 18.3% at two passes and the ratios are 55.6% and 5.1% (run r17). On
 r12's layout (release 1.0) it gave 34.480, 19.547 and 2.586 mW. On release
@@ -844,7 +851,9 @@ Pulses shorter than a cell's delay, glitches inside the SRAMs, other corners
 and crosstalk are not counted in any case.
 
 Sign-off's own power check, on the whole two-pass run rather than its
-steady window and with its own two-state activity, gave 94.8 mW in r15
+steady window and with its own two-state activity, gave 94.9 mW in r20
+(release 1.3), 74.2 mW of them the SRAMs and 20.7 mW the standard cells,
+5.5 mW of those the clock group. It gave 94.8 mW in r15
 (release 1.1), of which 74.2 mW are the SRAMs (their analysis and the
 assumed 6 mW each) and 20.7 mW the standard cells, 5.4 mW of them the clock
 group. In r12 (release 1.0) it gave 98.3 mW, 74.1 mW and 24.2 mW, with
@@ -943,13 +952,15 @@ layout (run r20) compared 20,266 pins, found none changed, left out the
 Sign-off state
 --------------
 
-Release 1.2 is the ECO of section "ECO procedure" (``runs/r17_eco.rst``),
-signed off by run r18 (``runs/r18_signoff.rst``) and released by run r19
-(``runs/r19_release.rst``), ``make signoff`` and ``signoff run --release``
-in a fresh clone of commit 1801e40. Release 1.1 was signed off
-as follows. Run r15 (``runs/r15_signoff.rst``),
-``make signoff`` in a fresh clone of commit 017c034, gave SIGNOFF PASS with
-the lock compared, and the own checks and power passed after it. Its report
-names the DEF it judged by hash, the same that ``check.txt`` gives for the
-views. Release 1.0's closing run was r12 (``runs/r12_signoff.rst``). The
-paths through the SRAMs rest on the macro's typical view and are estimates.
+Release 1.3 is a new layout of release 1.2's RTL with spare cells
+(``runs/r20_signoff.rst``), signed off by run r20, ``signoff run --record``
+on commit ecce280, which gave SIGNOFF PASS with 30 checks. Its fresh-clone
+rebuild and ``signoff run --release`` are run ``r21_release``
+(``runs/r21_release.rst``). Release 1.2 is the ECO of commit 1801e40
+(``runs/r17_eco.rst``), signed off by run r18 and released by run r19 in a
+fresh clone of that commit. Release 1.1 was signed off by run r15
+(``runs/r15_signoff.rst``), ``make signoff`` in a fresh clone of commit
+017c034, and release 1.0's closing run was r12 (``runs/r12_signoff.rst``).
+Each report names the DEF it judged by hash, the same that ``check.txt``
+gives for the views. The paths through the SRAMs rest on the macro's
+typical view and are estimates.

@@ -17,3 +17,4 @@ r16_release,2026-12-23,48d5c99,release,+137.0,0,+6.4 (FF),0,0,60573,10841,"relea
 r17_eco,2026-12-23,e36d187,ECO on the routed layout,+130.7 (paths),0,+8.1 (paths),0,0,60576,10841,"release 1.1 rebuilt (SHA-256 b81dd8e6...) and patched: 4 cells added, 1 swept, 14 nets rerouted; replay with delays 30.359 / 16.880 / 1.555 mW, zero delay unchanged; DRC seeds 2 to 7 clean"
 r18_signoff,2026-12-24,f5577ea,sign-off,+137.0,0,+6.4 (FF),0,0,60576,10841,"signoff run --record on the ECO layout: SIGNOFF PASS, frozen against release 1.1 (4 added, 1 removed, 0 resized or moved, 16 nets rerouted), 15 faults; DRC seeds 2 to 10 clean; CI passed"
 r19_release,2026-12-24,1801e40,release,+137.0,0,+6.4 (FF),0,0,60576,10841,"release 1.2: make signoff from a fresh clone (start and ECO DEFs equal to r17) and signoff run --release (32 checks, faults 16/16) both passed"
+r20_signoff,2026-12-24,ecce280,sign-off,+120.1,0,+6.4 (FF),0,0,61965,10987,"release 1.3 layout with 73 spare clusters: signoff run --record SIGNOFF PASS (30 checks, 15 faults); power 25.740 / 14.272 / 1.641 mW, with delays 30.460 / 16.848 / 1.641 mW; worst spare reach 21.2 um"

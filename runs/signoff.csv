@@ -5,16 +5,16 @@ sed,bench_idle_start_ns,2192.56
 sed,bench_positions_per_cycle,7.838
 sed,bench_window_end_ns,4546.77
 sed,bench_window_start_ns,1320.42
-sed,cell_area_um2,10841.2
+sed,cell_area_um2,10986.6
 sed,core_area_um2,37538.6
 sed,die_area_um2,70085.6
 sed,excepted_endpoints,3714
 sed,exceptions,17
-sed,hold_slack_ns,0.006427
+sed,hold_slack_ns,0.006395
 sed,max_delays_ns,11.111
 sed,period_ns,1.111
-sed,power_mw,94.8322
-sed,setup_slack_ns,0.137036
+sed,power_mw,94.896
+sed,setup_slack_ns,0.120073
 sed,synth_cells,53179
 sed,timed_endpoints,75041
-sed,wire_length_um,627665
+sed,wire_length_um,628838
