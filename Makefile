@@ -159,6 +159,7 @@ endif
 .PHONY: start eco
 eco: $(ECO_OUT)/flow/8_patch.data.tcl
 	$(MAKE) $(ECO_OUT)/flow/9_eco.odb ECO_STAGES=1 FLOW_OUT=$(ECO_OUT)/flow ECO_START=$(ECO_START) LAYOUT=9_eco
+	cp $(ECO_START)/spare_clusters.txt $(ECO_OUT)/flow/
 
 # the layout with the spare clusters marked
 picture-spares: $(FLOW_OUT)/$(LAYOUT).odb

@@ -945,9 +945,17 @@ mapping is not yet written, and ``make check-spares`` counts a used spare as
 a fault, so the next ECO that uses spares must also give the check the list
 of spares it took.
 
-``make eco ECO=none`` with an empty patch and the hash of release 1.3's
-layout (run r20) compared 20,266 pins, found none changed, left out the
-1,241 spare cells and wrote a ``9_eco.def`` equal to the start.
+``make eco ECO=none`` with an empty patch on the first layout of release 1.3
+compared 20,266 pins, found none changed and wrote a ``9_eco.def`` equal to
+the start. On the released layout, a trial patch that gives the response
+gate back its release 1.1 enable (``access``, with ``rst`` as the gate's
+reset), kept in a scratch folder and not committed, gave 1 changed pin, 2
+cells added from the new synthesis, 1 swept, 7 nets rerouted and +446 ps of
+setup and +13.2 ps of hold through the patch. All 1,387 spare cells,
+their tie cells included, were left out of the compare, and ``make
+check-spares`` passed on the ECO's layout with every cluster full. The ECO
+target copies the start's ``spare_clusters.txt`` into the ECO's folder for
+that check.
 
 Sign-off state
 --------------

@@ -414,12 +414,23 @@ def main():
     # neither compared nor reused. A spare that an earlier ECO took drives
     # logic and counts as logic.
     probe = Evaluator(start, liberty)
-    loaded = set(probe.loads) | set(start.ports)
-    def unused(name):
+    candidates = {n for n in start.insts if any(fnmatch.fnmatchcase(n, p) for p in args.spares)}
+    def outputs(name):
         master, pins = start.insts[name]
-        return not any(net in loaded for pin, net in pins.items()
-                       if net is not None and probe.is_output(master, pin))
-    spares = [n for n in start.insts if any(fnmatch.fnmatchcase(n, p) for p in args.spares) and unused(n)]
+        return [net for pin, net in pins.items() if net is not None and probe.is_output(master, pin)]
+    # a spare is used when its output reaches logic, a port or a used spare
+    used = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in candidates - used:
+            for net in outputs(name):
+                loads = {inst for inst, _ in probe.loads.get(net, [])}
+                if net in start.ports or loads - (candidates - used):
+                    used.add(name)
+                    changed = True
+                    break
+    spares = sorted(candidates - used)
     for name in spares:
         del start.insts[name]
     places = read_def_places(args.def_file)
