@@ -936,6 +936,13 @@ legalizer settles them.
    * - leakage at TT
      - 73 x 20.8 nW
      - 1.52 uW
+   * - worst reach on the routed layout
+     - ``make check-spares`` (run r20)
+     - 21.2 um
+   * - power at TT, two passes / idle
+     - ``make power`` against release 1.2, with the spare flip-flops on
+       leaf gates and the tree rebuilt (run r20)
+     - clock group +0.108 / +0.082 mW, standard cells +0.072 / +0.086 mW
 
 Names and protection. A cluster is ``spare_cNN``, numbered by its centre
 from south to north. Its cells are ``spare_cNN_<cell>_<i>`` (for example
