@@ -780,7 +780,7 @@ The specification's power figures are standard-cell power at TT, from the
 testbench's three loads on the final netlist with the routed parasitics,
 over the steady window that each run prints, with zero-delay activity. The
 figures of release 1.3 come from ``make power`` on its layout (``final.def``
-with SHA-256 ce2c384dd0c9..., run r20). Those of release 1.2 come from ``make power`` on the ECO layout
+with SHA-256 1169b2c1cbdc..., run r20). Those of release 1.2 come from ``make power`` on the ECO layout
 (``9_eco.def`` with SHA-256 16410b0bb372..., run r17), which gave release
 1.1's figures to the third decimal. Those of release 1.1 come from the layout
 of commit 017c034 (``final.def`` with SHA-256 b81dd8e6d1ad..., run r14), and

@@ -5,7 +5,7 @@ Run ``r20_signoff`` is the first layout of release 1.3: release 1.2's RTL
 (commit 71a433e) synthesized and laid out afresh in the frozen outline, with
 73 clusters of spare cells inserted after global placement (plan, section
 "Spare cells"). The flow (``make gds``, about 100 s on 8 threads) gave
-``final.def`` with SHA-256 ce2c384dd0c9..., on which ``make checks``,
+``final.def`` with SHA-256 1169b2c1cbdc..., on which ``make checks``,
 ``make power``, ``make power POWER_DELAYS=1``, ``make paths``, ``make views``
 and then ``signoff run signoff/sed.toml --record`` ran. The verdict was
 SIGNOFF PASS, and ``runs/signoff.csv`` was renewed from it.
