@@ -77,6 +77,45 @@ The netlist holds every logic cell, clock buffer and hold buffer of the
 layout. Fill (``FILLER*``) and tap (``TAPCELL_ASAP7_75t_L``) cells are left
 out. A netlist for LVS with supply connections is not among the views.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is a new layout of release 1.2's RTL in the same outline, with
+the same pins, pin order and ports, and 73 clusters of spare cells among the
+logic (plan, "Spare cells"). The spares' outputs are open and their inputs
+tied, so the views' ports and timing arcs are those of the function alone;
+the netlist holds the spares, and the LEF's obstructions cover them. Its
+views were rebuilt by ``make signoff`` in a fresh clone of commit 41b1a3d
+(run ``r21_release``), and their SHA-256 sums are these. Every file but the
+GDS equals that of run r20, and the committed files in ``views/`` equal the
+rebuilt ones. The GDS records its write time, so each build gives it another
+hash. The models compared with the block were at most 0.00 ps more
+optimistic at 816 port checks of each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``sed.gds``
+     - 077cba21c14d7f3414d9f433cf964eff209b1fc570932310da8e69fb27081167
+   * - ``sed.lef``
+     - 2fbe3ca0e46abd099f1d27a183ca395b8655f0fcd671de70cb4e205f483ce957
+   * - ``sed_ss.lib``
+     - 8d2431148cdb43bd3db8f78b9d4c1160728cfd5b38b8e1ef295875359f3f9604
+   * - ``sed_ff.lib``
+     - 56a2a79f50936a36aa10113706abc7eed92c7e7d5907643dd702e07303c1a07a
+   * - ``sed.v``
+     - 7dc618425da3dd89b7962892d1f097a8dbec5189501782da57d391f8006e7baa
+   * - ``sed.spef``
+     - 19fbdc7cd32c25a440e86c4a572eff9be8300288b0f5157110e294c0de4fb937
+   * - ``sed.sdc``
+     - 2d98c024275b0a1149f6e38a4022a481b0366e0e9f5240ba83fbfb968abcb012
+   * - ``sed_scan.txt``
+     - 77e7af233c3376bec4e99f950325f752773604b403b3cb8b1bd0ecef0b448e2f
+   * - routed DEF (not a view), ``final.def``
+     - 1169b2c1cbdced59c1d5d3dd42b91c0c3c20ec98e87e7170d375c02a9091c70b
+
 Release 1.2
 ~~~~~~~~~~~
 
@@ -962,9 +1001,9 @@ Sign-off state
 
 Release 1.3 is a new layout of release 1.2's RTL with spare cells
 (``runs/r20_signoff.rst``), signed off by run r20, ``signoff run --record``
-on commit ecce280, which gave SIGNOFF PASS with 30 checks. Its fresh-clone
-rebuild and ``signoff run --release`` are run ``r21_release``
-(``runs/r21_release.rst``). Release 1.2 is the ECO of commit 1801e40
+on commit ecce280, which gave SIGNOFF PASS with 30 checks, and released by
+run r21 (``runs/r21_release.rst``), ``make signoff`` and ``signoff run
+--release`` in a fresh clone of commit 41b1a3d. Release 1.2 is the ECO of commit 1801e40
 (``runs/r17_eco.rst``), signed off by run r18 and released by run r19 in a
 fresh clone of that commit. Release 1.1 was signed off by run r15
 (``runs/r15_signoff.rst``), ``make signoff`` in a fresh clone of commit
