@@ -179,7 +179,10 @@ covering every window would take an estimated 140 (per-window rates) to
 rate given to windows never picked. On release 1.3 the default draw and
 seeds 2 and 3 were clean (0 violations; 98,383, 102,196 and 100,833 stock
 markers) and covered 144, 214 and then 257 windows; a draw took about
-9 minutes on all cores. The shortfall stands as a ``tool:`` row in
+9 minutes on all cores. After the release run, 20 more seeded draws (seeds
+4 to 13, 16 to 21 and 26 to 30, three at a time on 4 cores each) were all
+clean, and the 24 draws together cover 459 of the 720 windows (63.8%), each
+draw adding 7 to 18 new ones by the end. The shortfall stands as a ``tool:`` row in
 ``signoff/pending``; a seeded draw with it noted that nothing fails under
 it and gave its verdict as before.
 
