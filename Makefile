@@ -121,16 +121,20 @@ $(ECO_OUT)/start.ok: $(ECO_START)/final.odb $(ECO_DIR)/start.sha256
 
 start: $(ECO_OUT)/start.ok
 
+# the copy holds the design's files, the bench and the formal checks
+ECO_COPIED = design.json $(DESIGN_FILES) $(CHECK_BENCH) $(wildcard tests/formal/*)
+
 $(ECO_OUT)/src.inputs: hash-inputs
-	@$(call content_stamp,design.json $(DESIGN_FILES) $(ECO_DIR)/rtl.patch,true)
+	@$(call content_stamp,$(ECO_COPIED) $(ECO_DIR)/rtl.patch,true)
 
 $(ECO_OUT)/src.ok: $(ECO_OUT)/src.inputs
 	rm -rf $(ECO_OUT)/src
 	mkdir -p $(ECO_OUT)/src
-	cp --parents design.json $(DESIGN_FILES) $(ECO_OUT)/src
+	cp --parents $(ECO_COPIED) $(ECO_OUT)/src
 	if [ -s $(ECO_DIR)/rtl.patch ]; then patch -p1 -d $(ECO_OUT)/src < $(ECO_DIR)/rtl.patch; fi
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d.update({key: [sys.argv[2] + "/" + name for name in d.get(key, [])] for key in ("files", "inc")}); \
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); copy = lambda names: [sys.argv[2] + "/" + name for name in names]; \
+	  d.update({key: copy(d.get(key, [])) for key in ("files", "inc")}); \
+	  d["bench"].update({key: copy(d["bench"].get(key, [])) for key in ("files", "inc")}); \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_OUT)/src/design.json $(ECO_OUT)/src $(ECO_OUT)/design.json
 	touch $@
 
@@ -138,6 +142,11 @@ $(ECO_OUT)/src.ok: $(ECO_OUT)/src.inputs
 .PHONY: eco-synth
 eco-synth: $(ECO_OUT)/src.ok
 	$(MAKE) synth SYNTH_DIR=$(ECO_OUT)/synth DESIGN_FILES="$(ECO_DESIGN_FILES)"
+
+# the formal checks of the patched copy
+.PHONY: eco-formal
+eco-formal: $(ECO_OUT)/src.ok
+	python3 $(ECO_OUT)/src/tests/formal/hold.py $(ECO_OUT)/checks/formal $(FORMAL_ARGS)
 
 ECO_PATCH_INPUTS = $(ECO_OUT)/synth/sed.v $(ECO_START)/final.v $(ECO_START)/final.def scripts/eco_patch.py
 
@@ -150,14 +159,26 @@ $(ECO_OUT)/flow/8_patch.data.tcl: $(ECO_OUT)/flow/8_patch.data.inputs
 	  --out $@.new --report $(ECO_OUT)/flow/8_patch.data.txt
 	mv $@.new $@
 
+# A metal-only ECO gives its logic as gates on the start's nets
+# (eco/NAME/gates.txt), which stage 8_map puts on spare cells; 9_route
+# routes the changed nets alone and 9_eco splices them into the layout.
+ECO_GATES = $(wildcard $(ECO_DIR)/gates.txt)
+export ECO ECO_GATES
+
 # the stages run in a make of their own, whose FLOW_OUT is the ECO's
 ifneq ($(ECO_STAGES),)
+ifneq ($(ECO_GATES),)
+$(eval $(call stage,8_map,eco_map,$(ECO_START)/final.odb $(ECO_GATES) flow/eco_settings.tcl))
+$(eval $(call stage,9_route,eco_reroute,$(FLOW_OUT)/8_map.odb flow/eco_settings.tcl))
+$(eval $(call stage,9_eco,eco_finish,$(FLOW_OUT)/9_route.odb flow/eco_settings.tcl scripts/def_splice.py))
+else
 $(eval $(call stage,8_patch,eco_patch,$(ECO_START)/final.odb $(FLOW_OUT)/8_patch.data.tcl))
 $(eval $(call stage,9_eco,eco_route,$(FLOW_OUT)/8_patch.odb))
 endif
+endif
 
 .PHONY: start eco
-eco: $(ECO_OUT)/flow/8_patch.data.tcl
+eco: $(ECO_OUT)/start.ok $(if $(ECO_GATES),eco-synth,$(ECO_OUT)/flow/8_patch.data.tcl)
 	$(MAKE) $(ECO_OUT)/flow/9_eco.odb ECO_STAGES=1 FLOW_OUT=$(ECO_OUT)/flow ECO_START=$(ECO_START) LAYOUT=9_eco
 	cp $(ECO_START)/spare_clusters.txt $(ECO_OUT)/flow/
 
@@ -228,9 +249,13 @@ check-utilization:
 	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(LAYOUT_RUN) scripts/check_utilization.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
 
 # spares by kind and cluster, their pins, and the reach of every register
+# spares that an ECO took, one SPARE_NAME GATE_NAME a line; empty when every spare is free
+CHECK_SPARES_TAKEN ?=
+
 check-spares:
 	mkdir -p $(CHECK_OUT)
-	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECK_OUT)/spares.txt $(LAYOUT_RUN) scripts/check_spares.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECK_OUT)/spares.txt CHECK_SPARES_TAKEN='$(CHECK_SPARES_TAKEN)' \
+	  $(LAYOUT_RUN) scripts/check_spares.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)'; test $${PIPESTATUS[0]} -eq 0
 
 scan-shift: $(CHECK_OUT)/cells.v
 	$(CHECK_RUN) scripts/scan_shift.sh $(CHECK_NETLIST) $< $(CHECK_OUT)/scan-shift

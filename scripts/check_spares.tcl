@@ -14,6 +14,13 @@ if {![file readable $plan_file]} {
 }
 set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "build/checks/spares.txt"}]
 
+# spares that an ECO took, as SPARE_NAME GATE_NAME lines
+set taken_file [expr {[info exists ::env(CHECK_SPARES_TAKEN)] ? $::env(CHECK_SPARES_TAKEN) : ""}]
+if {$taken_file ne "" && ![file readable $taken_file]} {
+  puts "FAIL check-spares taken: no list of taken spares $taken_file"
+  exit 1
+}
+
 # leakage is taken at the typical corner, so only the typical Liberty is read
 foreach lib $typical_libs {
   read_liberty $lib
@@ -25,6 +32,32 @@ set rules {names clusters inputs clocks outputs tie_nets dont_touch scan reach a
 set faults [dict create]
 proc fault {rule message} {
   dict lappend ::faults $rule $message
+}
+
+set taken [dict create]
+if {$taken_file ne ""} {
+  lappend rules taken
+  set stream [open $taken_file]
+  set line_number 0
+  while {[gets $stream line] >= 0} {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 2} {
+      fault taken "line $line_number of $taken_file has [llength $fields] fields, not SPARE_NAME GATE_NAME"
+      continue
+    }
+    lassign $fields name gate
+    if {[dict exists $taken $name]} {
+      fault taken "$name is listed twice in $taken_file, for [dict get $taken $name] and for $gate"
+      continue
+    }
+    dict set taken $name $gate
+  }
+  close $stream
 }
 
 proc area_of {master} {
@@ -87,6 +120,19 @@ foreach inst [$block getInsts] {
   lappend spare_names $name
 }
 
+# every listed name must be a spare gate of the database
+dict for {name gate} $taken {
+  if {[string first $spare_prefix $name] != 0} {
+    fault taken "$name (for $gate) is not a spare, its name lacks the prefix $spare_prefix"
+  } elseif {[$block findInst $name] eq "NULL"} {
+    fault taken "$name (for $gate) is not in [file tail $database]"
+  } elseif {$name ni $spare_names} {
+    fault taken "$name (for $gate) is not a spare of the kinds in the settings"
+  } elseif {[string match *_tie $name]} {
+    fault taken "$name (for $gate) is a tie cell, not a spare gate"
+  }
+}
+
 if {[llength $spare_names] == 0} {
   fault names "no cells named $spare_prefix* in [file tail $database]"
 }
@@ -127,19 +173,25 @@ foreach cluster [lsort [dict keys $clusters]] {
   }
 }
 
-# pins of the spares and the cluster's tie net
+# Pins of the spares and the cluster's tie net. A listed spare is exempt from
+# the tie, open-output and dont_touch rules, but must have left the tie net
+# and drive a load.
 set tied_pins 0
 set open_outputs 0
 set flops 0
 set gated_flops {}
+set taken_spares [dict create]
 dict for {cluster slots} $clusters {
   set tie_name ${spare_prefix}${cluster}_low
   dict for {slot inst} $slots {
     set name [$inst getName]
     set master [$inst getMaster]
     set flop [expr {$slot ne "tie" && [$master isSequential] && [$master findMTerm GCLK] eq "NULL"}]
+    set listed [expr {$slot ne "tie" && [dict exists $taken $name]}]
+    set cut_inputs {}
+    set loaded_outputs {}
     incr flops $flop
-    if {![$inst isDoNotTouch]} {
+    if {![$inst isDoNotTouch] && !$listed} {
       fault dont_touch "$name is not dont_touch"
     }
     if {[is_scan_flop $inst]} {
@@ -172,8 +224,13 @@ dict for {cluster slots} $clusters {
               lappend gated_flops "$name behind [join $gates { and }]"
             }
           } elseif {$net_name ne $tie_name} {
-            fault inputs "$name/$pin is on $net_name, not on $tie_name"
-          } else {
+            lappend cut_inputs "$pin on $net_name"
+            if {!$listed} {
+              fault inputs "$name/$pin is on $net_name, not on $tie_name"
+            } elseif {$net eq "NULL"} {
+              fault inputs "$name/$pin is on no net, though $name is taken"
+            }
+          } elseif {!$listed} {
             incr tied_pins
           }
         }
@@ -185,8 +242,11 @@ dict for {cluster slots} $clusters {
                 lappend others "[[$other getInst] getName]/[[$other getMTerm] getName]"
               }
             }
-            fault outputs "$name/$pin drives $net_name, which also reaches [join $others {, }]"
-          } else {
+            lappend loaded_outputs "$pin to [join $others {, }]"
+            if {!$listed} {
+              fault outputs "$name/$pin drives $net_name, which also reaches [join $others {, }]"
+            }
+          } elseif {!$listed} {
             incr open_outputs
           }
         }
@@ -194,6 +254,25 @@ dict for {cluster slots} $clusters {
           fault inputs "$name/$pin is of direction [[$iterm getMTerm] getIoType], which no spare kind has"
         }
       }
+    }
+
+    # taken, or in use without being listed
+    if {$slot eq "tie" || $taken_file eq ""} {
+      continue
+    }
+    set used [expr {[llength $cut_inputs] + [llength $loaded_outputs] > 0}]
+    if {$listed} {
+      set gate [dict get $taken $name]
+      if {!$used} {
+        fault taken "$name (for $gate) is listed but still tied, its inputs on $tie_name and its output open"
+      } elseif {[llength $cut_inputs] == 0} {
+        fault taken "$name (for $gate) is listed but its inputs are all still on $tie_name"
+      } elseif {[llength $loaded_outputs] == 0} {
+        fault taken "$name (for $gate) is listed but its output is open"
+      }
+      dict set taken_spares $name [list $cluster [regsub {_\d+$} $slot {}] $gate $cut_inputs $loaded_outputs]
+    } elseif {$used} {
+      fault taken "$name is in use ([join [concat $cut_inputs $loaded_outputs] {, }]) but not in $taken_file"
     }
   }
 }
@@ -324,12 +403,19 @@ if {[llength $spare_names] > 0} {
 set total_leakage 0.0
 set cluster_leakage [dict create]
 set kind_leakage [dict create]
+set taken_without_leakage {}
 dict for {cluster slots} $clusters {
   set sum 0.0
   dict for {slot inst} $slots {
     set name [$inst getName]
+    # The timer gives no leakage for a cell whose inputs are of unknown state,
+    # as a taken spare behind an SRAM output is, so that is no fault there.
     if {![dict exists $leakage $name] || [dict get $leakage $name] <= 0} {
-      fault leakage "no leakage for $name ([[$inst getMaster] getName]) at TT"
+      if {[dict exists $taken_spares $name]} {
+        lappend taken_without_leakage $name
+      } else {
+        fault leakage "no leakage for $name ([[$inst getMaster] getName]) at TT"
+      }
       continue
     }
     set value [dict get $leakage $name]
@@ -366,10 +452,58 @@ set summaries [dict create \
   area [format "%.2f um2 of spares, %.3f%% of %.2f um2 of standard cells" $spare_area $share $cell_area] \
   leakage [format "%.4f uW at TT (report_power -instances on the typical Liberty), %.2f nW per cluster on average" \
     [expr {1e6 * $total_leakage}] [expr {[dict size $clusters] ? 1e9 * $total_leakage / [dict size $clusters] : 0}]]]
+
+# taken and free spares by cluster and kind
+set taken_count [dict create]
+set used_up {}
+if {$taken_file ne ""} {
+  dict for {name record} $taken_spares {
+    lassign $record cluster kind
+    dict incr taken_count $kind
+    dict incr taken_count "$cluster $kind"
+  }
+  foreach cluster [lsort [dict keys $clusters]] {
+    foreach kind $kinds {
+      if {[dict exists $taken_count "$cluster $kind"] &&
+          [dict get $kind_count "$cluster $kind"] == [dict get $taken_count "$cluster $kind"]} {
+        lappend used_up "$cluster $kind"
+      }
+    }
+  }
+  set gates [expr {[llength $spare_names] - ([dict exists $kind_count tie] ? [dict get $kind_count tie] : 0)}]
+  set taken_clusters [lsort -unique [lmap record [dict values $taken_spares] {lindex $record 0}]]
+  set taken_kinds {}
+  foreach kind $kinds {
+    if {[dict exists $taken_count $kind]} {
+      lappend taken_kinds "$kind [dict get $taken_count $kind]"
+    }
+  }
+  if {[llength $taken_kinds] > 0} {
+    set taken_text "[dict size $taken_spares] taken ([join $taken_kinds {, }]) in [join $taken_clusters {, }]"
+  } else {
+    set taken_text "none taken"
+  }
+  append taken_text ", [expr {$gates - [dict size $taken_spares]}] of $gates spare gates free"
+  if {[llength $used_up] > 0} {
+    append taken_text ", used up: [join $used_up {, }]"
+  } else {
+    append taken_text ", no kind used up in any cluster"
+  }
+  dict set summaries taken $taken_text
+  dict set summaries inputs "$tied_pins input pins of free spares on their own cluster's tie net"
+  dict set summaries outputs "$open_outputs output pins of free spares open"
+  dict set summaries dont_touch "every free spare cell and every tie net is dont_touch"
+  dict set summaries scan "no spare is a scan flop, taken ones included"
+}
+
 set verdicts {}
 foreach rule $rules {
   if {$rule eq "reach" && [dict exists $faults reach] && $worst_sink ne ""} {
     lappend verdicts "FAIL check-spares reach: [llength [dict get $faults reach]] beyond reach, [dict get $summaries reach]"
+  } elseif {$rule eq "taken" && [dict exists $faults taken]} {
+    foreach message [dict get $faults taken] {
+      lappend verdicts "FAIL check-spares taken: $message"
+    }
   } elseif {[dict exists $faults $rule]} {
     set messages [dict get $faults $rule]
     lappend verdicts "FAIL check-spares $rule: [llength $messages] faults, first: [lindex $messages 0]"
@@ -382,6 +516,9 @@ foreach rule $rules {
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
 puts $out "Spare cells in [file normalize $database], clusters planned in [file normalize $plan_file]"
+if {$taken_file ne ""} {
+  puts $out "Spares taken by the ECO listed in [file normalize $taken_file]"
+}
 puts $out ""
 puts $out "Spares by cluster and kind"
 puts $out ""
@@ -427,6 +564,60 @@ puts $out [format "Standard-cell area %.2f um2 (fill, taps, end caps and macros 
   $cell_area $spare_area $share]
 puts $out "Leakage from report_power -instances with the typical Liberty alone, each cell in the state of its tied inputs"
 puts $out ""
+if {$taken_file ne ""} {
+  puts $out "Taken spares"
+  puts $out ""
+  puts $out [format "%-28s %-9s %-7s %-24s %s" spare kind cluster gate "inputs off the tie net; loads"]
+  foreach name [lsort [dict keys $taken_spares]] {
+    lassign [dict get $taken_spares $name] cluster kind gate cut_inputs loaded_outputs
+    puts $out [format "%-28s %-9s %-7s %-24s %s; %s" $name $kind $cluster $gate \
+      [expr {[llength $cut_inputs] ? [join $cut_inputs {, }] : "none"}] \
+      [expr {[llength $loaded_outputs] ? [join $loaded_outputs {, }] : "none"}]]
+  }
+  if {[dict size $taken_spares] == 0} {
+    puts $out "  none"
+  }
+  puts $out ""
+  if {[llength $taken_without_leakage] > 0} {
+    puts $out "No leakage from the timer for [join [lsort $taken_without_leakage] {, }], taken spares whose inputs are of unknown state (behind an SRAM output, for example)"
+    puts $out ""
+  }
+  puts $out "Free spares by cluster and kind"
+  puts $out ""
+  set header [format "%-8s" cluster]
+  foreach kind $kinds {
+    append header [format " %9s" $kind]
+  }
+  puts $out "$header [format {%6s %6s} free taken]"
+  set free_total [dict create]
+  foreach kind $kinds {
+    dict set free_total $kind 0
+  }
+  foreach cluster [lsort [dict keys $clusters]] {
+    set row [format "%-8s" $cluster]
+    set free_sum 0
+    set taken_sum 0
+    foreach kind $kinds {
+      set count [expr {[dict exists $kind_count "$cluster $kind"] ? [dict get $kind_count "$cluster $kind"] : 0}]
+      set used [expr {[dict exists $taken_count "$cluster $kind"] ? [dict get $taken_count "$cluster $kind"] : 0}]
+      append row [format " %9d" [expr {$count - $used}]]
+      dict incr free_total $kind [expr {$count - $used}]
+      incr free_sum [expr {$count - $used}]
+      incr taken_sum $used
+    }
+    puts $out "$row [format {%6d %6d} $free_sum $taken_sum]"
+  }
+  set row [format "%-8s" total]
+  set free_sum 0
+  foreach kind $kinds {
+    append row [format " %9d" [dict get $free_total $kind]]
+    incr free_sum [dict get $free_total $kind]
+  }
+  puts $out "$row [format {%6d %6d} $free_sum [dict size $taken_spares]]"
+  puts $out ""
+  puts $out "The reach counts a cluster with taken spares as full, as its cells are all in place."
+  puts $out ""
+}
 if {[llength $gated_flops] > 0} {
   puts $out "Spare flops behind a clock gate"
   puts $out ""
