@@ -254,8 +254,8 @@ All of them live in the core domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x05ED0801
-     - bits 31 to 16 0x05ED, bits 15 to 8 the lane count (8), bits 7 to 0 the revision (1)
+     - 0x05ED0802
+     - bits 31 to 16 0x05ED, bits 15 to 8 the lane count (8), bits 7 to 0 the revision (2; 1 in releases 1.0 to 1.3)
    * - 0x004
      - ``CTRL``
      - RW
@@ -292,8 +292,16 @@ All of them live in the core domain.
      - 0
      - cycles with ``ext_valid`` high and ``ext_ready`` low
 
-Counters count up by one in each cycle or event and wrap from 0xFFFFFFFF to 0.
-A clear and a count in the same cycle leave the counter at 0. A read returns
+Counters count up by one in each cycle or event. ``BLOCKS_IN``,
+``BLOCKS_OUT`` and ``FRAME_ERRORS`` wrap from 0xFFFFFFFF to 0, since
+software takes differences between reads, and at the full rate
+``BLOCKS_IN`` wraps only after about 310 s. ``INPUT_STALLS`` and
+``OUTPUT_STALLS`` saturate at 0xFFFFFFFF and hold there until a clear. They
+count ``core_clk`` cycles and would wrap every 4.77 s at 900 MHz, so
+software that reads them less often would lose whole multiples of 2^32
+without any sign of it. Revision 1 (releases 1.0 to 1.3) wraps these two
+counters as well; revision 2 (release 1.4) saturates them. A clear and a
+count in the same cycle leave the counter at 0 in both revisions. A read returns
 the value at the core-side access, which lies between the start and the end
 of the APB transfer.
 
