@@ -864,7 +864,9 @@ most pairs of them. The kinds and counts follow from those changes.
      - 20.8
 
 Spares are LVT, the flavour of most of the logic, because a metal-only ECO
-cannot change a cell's threshold and LVT leaks least.
+cannot change a cell's threshold. Of the two flavours that the flow loads,
+LVT and SLVT, LVT leaks less. The kit's RVT and SRAM flavours were not
+compared, because the flow does not load them.
 
 Ties. Each cluster has one tie-low cell, which drives every spare input of
 the cluster except the flip-flops' clocks. Low inputs hold every spare at a

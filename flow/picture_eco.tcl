@@ -8,16 +8,26 @@ proc fail {message} {
   [interp create] eval {exit 1}
 }
 
-# patch report
-set cells_file $out_dir/8_patch.cells
-set patch_report $report_dir/eco_patch.txt
+# patch report; a metal-only ECO marks the spares that it took
+if {[file exists $out_dir/spares_taken.txt]} {
+  set cells_file $out_dir/spares_taken.txt
+  set patch_report $report_dir/eco_map.txt
+} else {
+  set cells_file $out_dir/8_patch.cells
+  set patch_report $report_dir/eco_patch.txt
+}
 foreach file [list $cells_file $patch_report $out_dir/$layout.def] {
   if {![file readable $file]} {
     fail "$file is missing"
   }
 }
 set channel [open $cells_file]
-set cell_names [regexp -all -inline {\S+} [read $channel]]
+set cell_names {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+)} $line -> name] && [string index $name 0] ne "#"} {
+    lappend cell_names $name
+  }
+}
 close $channel
 if {[llength $cell_names] == 0} {
   fail "$cells_file names no cell"
@@ -27,7 +37,7 @@ set reroute_names {}
 set reroute_count 0
 set channel [open $patch_report]
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {^reconnected (\S+)/[^/\s]+ from } $line -> gate] && $gate ni $gate_names} {
+  if {[regexp {^(?:reconnected|moved) (\S+)/[^/\s]+ from } $line -> gate] && $gate ni $gate_names} {
     lappend gate_names $gate
   }
   regexp {^nets to reroute: (\d+) \(([^)]*)\)} $line -> reroute_count reroute_names
@@ -49,6 +59,16 @@ read_def $out_dir/$layout.def
 
 # bounding box of the marked cells
 set block [ord::get_db_block]
+
+# names read from a DEF keep the escapes of their brackets
+proc def_name {name} {
+  if {[$::block findInst $name] eq "NULL"} {
+    return [string map {\[ \\\[ \] \\\]} $name]
+  }
+  return $name
+}
+set cell_names [lmap name $cell_names {def_name $name}]
+set gate_names [lmap name $gate_names {def_name $name}]
 set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 set box_x0 Inf
 set box_y0 Inf
@@ -126,7 +146,12 @@ set margin 15.0
 set zoom_x0 [expr {max(0.0, $box_x0 - $margin)}]
 set zoom_y0 [expr {max(0.0, $box_y0 - $margin)}]
 set row 0
-foreach {color text} {yellow "rerouted nets" magenta "reconnected clock gates" red "ECO cells"} {
+if {[file exists $out_dir/spares_taken.txt]} {
+  set legend {yellow "rerouted nets" magenta "cells with moved pins" red "spares taken"}
+} else {
+  set legend {yellow "rerouted nets" magenta "reconnected clock gates" red "ECO cells"}
+}
+foreach {color text} $legend {
   add_label -position [list [expr {$zoom_x0 + 1}] [expr {$zoom_y0 + 1 + 1.2 * $row}]] -anchor "bottom left" \
     -color $color -size 12 -name legend_$row $text
   incr row

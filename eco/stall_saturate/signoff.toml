@@ -12,8 +12,9 @@ gds = "build/eco/stall_saturate/flow/9_eco.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
-reason = "only the wiring of the changed nets differs, on the layers that their new routes and pin vias use (M7 stays the top level's)"
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+except = ["_015940_", "_016068_", "_016899_", "_016903_", "_056388_", "_056393_", "_056396_", "_056585_", "_056947_", "spare_c69_low", "spare_c70_low", "spare_c71_low", "stall_saturate_id_bit0", "stall_saturate_id_bit1", "stall_saturate_input_stall_event", "stall_saturate_input_stall_open", "stall_saturate_output_stall_event", "stall_saturate_output_stall_open"]
+reason = "the 18 nets that stage 8_map changed (build/eco/stall_saturate/flow/8_map.nets) are rerouted on M2 to M6 with pin vias on M1; every other wire, via and fill shape on every routing layer stays, M7 included, whose tracks the top level keeps"
 
 [[goal]]
 figure = "cells_added"
