@@ -77,6 +77,33 @@ The netlist holds every logic cell, clock buffer and hold buffer of the
 layout. Fill (``FILLER*``) and tap (``TAPCELL_ASAP7_75t_L``) cells are left
 out. A netlist for LVS with supply connections is not among the views.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the metal-only ECO ``eco/stall_saturate`` on release 1.3's
+layout (section "ECO procedure"; run ``r22_eco``). The stall counters
+saturate and ``ID`` reads revision 2 (interface, section "Registers"). Six
+spare cells of clusters c69 to c71 were wired in, and 18 nets were
+rerouted on M2 to M6. Cells, places, fill, pins, ports, outline and clock
+tree are release 1.3's, so the LEF's pins and outline, the pin order and the
+floorplan hold. The views are written from the ECO layout, and LEF and
+Liberty are committed in ``eco/stall_saturate/views``; ``views/`` keeps
+release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``sed.lef``
+     - 481d3a373f50f61478c8273d8cb8256a1668bd1788dddeebc32ad9c8354eb40b
+   * - ``sed_ss.lib``
+     - 2f6808add0cda4be4ce4fa1f1fd5abe9566a2f26e8aebf651c9929c42e1d7924
+   * - ``sed_ff.lib``
+     - 4b12692efd7a430aac5a2d5ebd9daae68875e32c5adda06c363d998fb635f1a6
+   * - routed DEF (not a view), ``9_eco.def``
+     - cc5685e8fc55c35dd06be7a12e43f19eff1cb908de94f4e41b5547388240c2af
+
 Release 1.3
 ~~~~~~~~~~~
 
@@ -976,13 +1003,46 @@ are kept in its commit, 1801e40.
 7. Sign off with ``signoff run eco/NAME/signoff.toml --record``, then run the
    same in a fresh clone together with ``signoff run --release``.
 
-The stages above copy new cells onto every layer. A metal-only ECO takes
-each new cell from a spare of the same kind in the nearest full cluster
-instead (plan, "Spare cells"). It cuts the spare's inputs from the tie net,
-connects them and its output, and leaves the base layers untouched. That
-mapping is not yet written, and ``make check-spares`` counts a used spare as
-a fault, so the next ECO that uses spares must also give the check the list
-of spares it took.
+The stages above copy new cells onto every layer. A metal-only ECO adds
+``eco/NAME/gates.txt`` instead, and ``make eco`` then runs three other
+stages. The file gives the change as gates of the spare kinds on the start
+netlist's nets (``gate NAME KIND PIN=NET ...``) and the pins that move onto
+their outputs (``move INSTANCE/PIN GATE``). It is written by hand, small,
+and reuses nets that the netlist already carries. Equivalence with the
+patched copy's synthesis proves it.
+
+- ``8_map`` (``flow/eco_map.tcl``) finds the free spares by query
+  (dont_touch, every input on the cluster's tie net, output open) and puts
+  each gate on the nearest free spare of its kind. The distance is measured
+  from the mean of the cells that the gate joins. A kind that no spare
+  serves (OR2, NAND3) becomes the spare kind of its complement with an
+  inverter behind it. A constant 0 is the cluster's tie net and a constant
+  1 a spare inverter of the same cluster. The stage cuts the taken spares'
+  inputs from the tie net, wires them, lifts their dont_touch and moves the
+  pins. A gate that is then left driving nothing stays in place with its
+  inputs on the nearest tie net and its output open, and is listed. The
+  stage writes the taken spares (``spares_taken.txt``) and the nets to
+  reroute (``8_map.nets``), and destroys those nets' wires.
+- ``9_route`` (``flow/eco_reroute.tcl``) reads ``8_map.def`` into a scratch
+  session, since the router moves the wires of nets that it was not asked
+  to route, fixed ones too. Every other net there becomes a special net with
+  its shapes as special wires, and the changed nets are routed alone on M2
+  to M6, so M7 stays the top level's. The stage stops on any router
+  violation, on a net routed that is not a changed net, and on a changed
+  net left unrouted.
+- ``9_eco`` (``flow/eco_finish.tcl``) splices the changed nets' entries into
+  the patched DEF (``scripts/def_splice.py``, which fails unless both files
+  define the same vias and each net joins the same pins), reads it, gives
+  back dont_touch, lists each rerouted net with its layers
+  (``reports/eco_nets.txt``), checks antennas, extracts and times every path
+  through a changed net.
+
+``make check-spares CHECK_SPARES_TAKEN=build/eco/NAME/flow/spares_taken.txt``
+then checks the ECO layout: every listed spare must be in use, every other
+spare still tied, and a used spare left off the list fails (fault
+``spare_taken_unlisted``). The ECO's ``[frozen]`` table lists every routing
+layer and excepts the nets of ``8_map.nets``, because the check reads
+``layers`` as layers held unchanged.
 
 ``make eco ECO=none`` with an empty patch on the first layout of release 1.3
 compared 20,266 pins, found none changed and wrote a ``9_eco.def`` equal to
