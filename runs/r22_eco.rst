@@ -145,3 +145,38 @@ not by a trace from reset.
 
 .. image:: r22_eco_zoom.png
    :alt: the register block with the six taken spares ringed red, the four cells whose pins moved in magenta and the 18 rerouted nets in yellow
+
+Sign-off
+--------
+
+``signoff run eco/stall_saturate/signoff.toml`` (26 min 48 s, largest
+process 14.8 GB) passed every check but ``record``, which failed because
+``runs/signoff.csv`` had no rows for the ECO's name. The run again with
+``--record`` (26 min 8 s) wrote them::
+
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  rtl          6 of 6 items passed, 370 s
+   PASS  frozen       24 of 24 items passed, 374 s
+   PASS  mutants      2 of 2 items passed, 504 s
+   PASS  lvs          7 of 7 items passed, 516 s
+   PASS  slack        36 of 36 items passed, 746 s
+   PASS  drc          3 of 3 items passed, 1080 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       17 of 17 items passed, 84 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sed-stall_saturate: 31 passed; not applicable: antenna, levels, record
+
+Setup at SS is +120.1 ps and at FF +324.1 ps, hold +11.0 ps at SS and
++6.4 ps at FF in both modes, IR drop 2.15% and sign-off power 94.90 mW, as
+on release 1.3. Mutants caught 28 of 30 and 18 of 20 control; the new
+control survivor inverts ``&high`` in ``OUTPUT_STALLS``' saturation, which
+the bench cannot reach and ``make eco-formal`` fails (``counter_holds``).
+DRC ran on the default draw alone.
+
+The own checks on the ECO layout with the copy's RTL (``make checks`` with
+the ECO's folders and ``CHECK_SPARES_TAKEN``) passed: SLVT 1.12%, gated
+98.04%, scan-shift 16 chains, four-state on RTL and netlist, port-rules and
+crossing-hold on 12 seeds. ``make power`` gave 25.740, 14.272 (55.4%) and
+1.641 mW. The two power runs of this record took the bench's loads from
+``tb/`` (ID 0x05ED0801) rather than from the copy; the power windows do not
+read ``ID``. ``make signoff`` now passes the copy's bench.

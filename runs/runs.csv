@@ -19,3 +19,4 @@ r18_signoff,2026-12-24,f5577ea,sign-off,+137.0,0,+6.4 (FF),0,0,60576,10841,"sign
 r19_release,2026-12-24,1801e40,release,+137.0,0,+6.4 (FF),0,0,60576,10841,"release 1.2: make signoff from a fresh clone (start and ECO DEFs equal to r17) and signoff run --release (32 checks, faults 16/16) both passed"
 r20_signoff,2026-12-24,ecce280,sign-off,+120.1,0,+6.4 (FF),0,0,61965,10987,"release 1.3 layout with 73 spare clusters: signoff run --record SIGNOFF PASS (30 checks, 15 faults); power 25.740 / 14.272 / 1.641 mW, with delays 30.460 / 16.848 / 1.641 mW; worst spare reach 21.2 um"
 r21_release,2026-12-24,41b1a3d,release,+120.1,0,+6.4 (FF),0,0,61965,10987,"release 1.3: make signoff from a fresh clone (DEF equal to r20) and signoff run --release (31 checks, faults 16/16, the tool: row on DRC windows noted) both passed"
+r22_eco,2026-12-24,4d58285,ECO and sign-off,+120.1,0,+6.4 (FF),0,0,61965,10987,"release 1.4: metal-only ECO on release 1.3 (6 spares in c69 to c71, 18 nets rerouted on M2 to M6); signoff run eco/stall_saturate/signoff.toml --record SIGNOFF PASS (31 checks, faults 17/17, goals 8/8, frozen 0/0/0/0 cells); power 25.740 / 14.272 / 1.641 mW"
