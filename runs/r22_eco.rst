@@ -177,6 +177,7 @@ The own checks on the ECO layout with the copy's RTL (``make checks`` with
 the ECO's folders and ``CHECK_SPARES_TAKEN``) passed: SLVT 1.12%, gated
 98.04%, scan-shift 16 chains, four-state on RTL and netlist, port-rules and
 crossing-hold on 12 seeds. ``make power`` gave 25.740, 14.272 (55.4%) and
-1.641 mW. The two power runs of this record took the bench's loads from
+1.641 mW, and ``POWER_DELAYS=1`` 30.460, 16.848 (55.3%) and 1.641 mW, with
+no output sample differing in the replay; all equal release 1.3's. The two power runs of this record took the bench's loads from
 ``tb/`` (ID 0x05ED0801) rather than from the copy; the power windows do not
 read ``ID``. ``make signoff`` now passes the copy's bench.
