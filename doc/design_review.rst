@@ -284,8 +284,9 @@ finding, and a test marked as planned does not exist yet.
      - The plan's "Spare clock gate" paragraph: the ECO connects the test
        enable to the nearest ``scan_en`` net and takes the clock from the
        leaf buffer's input, and hold at FF is timed again in both modes.
-     - none yet: applies to the first metal-only ECO, whose flow must run
-       ``make scan-shift`` and the hold reports
+     - release 1.4 took no spare clock gate or flip-flop, and its ECO
+       layout passed ``make scan-shift`` and hold at FF in both modes (r22);
+       the stage maps no spare gate of the clock yet
    * - C3
      - A used spare keeps its name. After a metal-only ECO wires in, for
        example, ``spare_c71_AND3x1_0``, the next ECO's patch script, told to
@@ -299,8 +300,9 @@ finding, and a test marked as planned does not exist yet.
        open and counts a spare that drives anything as logic. The plan and
        the ECO procedure say that ``make check-spares`` must be given the
        spares that an ECO took.
-     - the empty-patch ECO on release 1.3 (r20); the check's list of used
-       spares is not written yet
+     - the empty-patch ECO on release 1.3 (r20); ``make check-spares`` with
+       ``CHECK_SPARES_TAKEN`` on release 1.4's layout and fault
+       ``spare_taken_unlisted`` (r22)
    * - C4
      - Kinds short of release 1.2's patch. The request gate's new enable is
        an AND of six terms (AND2 into AND3 into AND3), which one AND3 and two
