@@ -197,10 +197,10 @@ needs = ["build/flow/final.v", "build/flow/7_route.spef"]
 
 [[fault]]
 name = "model_underived"
-build = "make -o build/flow/final.odb -o build/views/sed.lef -o build/views/sed.v -o build/views/sed.spef -o build/views/sed.sdc views-models VIEWS_DERATES=0"
-command = "make views-compare"
+build = "make -o build/eco/stall_saturate/flow/9_eco.odb -o build/eco/stall_saturate/views/sed.lef -o build/eco/stall_saturate/views/sed.v -o build/eco/stall_saturate/views/sed.spef -o build/eco/stall_saturate/views/sed.sdc views-models VIEWS_DERATES=0 FLOW_OUT=build/eco/stall_saturate/flow LAYOUT=9_eco VIEWS_OUT=build/eco/stall_saturate/views"
+command = "make views-compare FLOW_OUT=build/eco/stall_saturate/flow LAYOUT=9_eco VIEWS_OUT=build/eco/stall_saturate/views"
 says = "FAIL model_timing"
-needs = ["build/flow/final.odb", "build/views/sed.spef", "build/views/sed.v", "build/views/sed.sdc", "build/views/sed.lef"]
+needs = ["build/eco/stall_saturate/flow/9_eco.odb", "build/eco/stall_saturate/views/sed.spef", "build/eco/stall_saturate/views/sed.v", "build/eco/stall_saturate/views/sed.sdc", "build/eco/stall_saturate/views/sed.lef"]
 
 [[fault]]
 name = "spare_cluster_deleted"
