@@ -415,13 +415,21 @@ $(VIEWS_OUT)/check.txt: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_OUT)/timing.txt 
 # The windows that sign-off's DRC draws checked, read from their clips, and
 # the share of the die that they cover together. DRC_DRAWS lists
 # LABEL=FOLDER for each draw's --out; the target fails until every window
-# of the die is covered.
+# of the die is covered. DRC_FOCUS names a file of windows that the report
+# lists apart, such as make eco-windows writes.
 DRC_DRAWS ?= default=$(SIGNOFF_OUT)
+DRC_FOCUS ?=
 
-.PHONY: drc-windows
+.PHONY: drc-windows eco-windows
 drc-windows:
 	mkdir -p $(CHECK_OUT)
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) --report $(CHECK_OUT)/drc_windows.txt
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) --report $(CHECK_OUT)/drc_windows.txt $(if $(DRC_FOCUS),--focus $(DRC_FOCUS))
+
+# the DRC windows that the ECO's rerouted nets and taken spares touch
+eco-windows:
+	mkdir -p $(CHECK_OUT)
+	python3 scripts/eco_windows.py --def $(ECO_OUT)/flow/9_eco.def --nets $(ECO_OUT)/flow/8_map.nets \
+	  --spares $(ECO_OUT)/flow/spares_taken.txt --out $(CHECK_OUT)/eco_windows.txt
 
 # release: every stage and view, the whole sign-off, then the own checks
 # The release is an ECO (RELEASE_ECO) on the layout of rtl/, which is

@@ -42,6 +42,9 @@ def parse_arguments():
     parser.add_argument("--grid", metavar="COLSxROWS",
                         help="window grid; default is the die over 10 um, rounded up")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--focus", metavar="FILE",
+                        help="windows to report on apart, one 'COLUMN,ROW [what]' a line, "
+                        "such as scripts/eco_windows.py writes")
     arguments = parser.parse_args()
 
     draws = []
@@ -91,6 +94,31 @@ def read_note(label, folder):
     if len(found) != 1:
         raise InputError(f"{label}: {path} holds {len(found)} window notes, not one")
     return found.pop()
+
+
+def read_focus(path, grid):
+    focus = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read --focus {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"(\d+),(\d+)(?:\s+(.*))?", line.strip())
+        if not match:
+            raise InputError(f"{path}:{number}: not 'COLUMN,ROW [what]': {line!r}")
+        window = (int(match.group(1)), int(match.group(2)))
+        if window[0] >= grid[0] or window[1] >= grid[1]:
+            raise InputError(f"{path}:{number}: window {window} is outside the "
+                             f"{grid[0]}x{grid[1]} grid")
+        if window in focus:
+            raise InputError(f"{path}:{number}: window {window} listed twice")
+        focus[window] = match.group(3) or ""
+    if not focus:
+        raise InputError(f"{path} lists no window")
+    return focus
 
 
 def read_def_die(label, folder):
@@ -278,7 +306,7 @@ def expected_draws(probabilities):
     return total
 
 
-def write_report(path, draws, grid, picks, results, sampled, total):
+def write_report(path, draws, grid, picks, results, sampled, total, focus=None, focus_path=None):
     columns, rows = grid
     lines = []
     lines.append(f"grid: {columns} columns x {rows} rows = {total} windows, "
@@ -307,6 +335,15 @@ def write_report(path, draws, grid, picks, results, sampled, total):
     lines.append("")
     lines.append(f"union: {len(covered)} of {total} windows covered "
                  f"({100.0 * len(covered) / total:.1f}%)")
+
+    if focus:
+        hit = [window for window in focus if window in covered]
+        lines.append(f"focus: {len(hit)} of {len(focus)} windows of {focus_path} covered")
+        for window in sorted(focus):
+            by = [label for label, _ in draws if window in picks[label]]
+            lines.append(f"  {window[0]},{window[1]}: "
+                         f"{'draws ' + ' '.join(by) if by else 'not covered'}"
+                         f"{'; ' + focus[window] if focus[window] else ''}")
 
     missing = {(column, row) for column in range(columns) for row in range(rows)} - covered
     empty_rows = [row for row in range(rows)
@@ -408,6 +445,14 @@ def main():
               f"windows, the note says {total}")
         return 1
 
+    focus = None
+    if arguments.focus:
+        try:
+            focus = read_focus(arguments.focus, grid)
+        except InputError as error:
+            print(f"FAIL drc-windows: {error}")
+            return 1
+
     with ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
         results = list(pool.map(locate, [task + (grid,) for task in tasks], chunksize=4))
 
@@ -438,7 +483,7 @@ def main():
         return 1
 
     covered = write_report(arguments.report, arguments.draws, grid, picks, located,
-                           sampled, total)
+                           sampled, total, focus, arguments.focus)
     with open(arguments.report) as handle:
         print(handle.read(), end="")
     if len(covered) < total:
