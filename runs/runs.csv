@@ -20,3 +20,4 @@ r19_release,2026-12-24,1801e40,release,+137.0,0,+6.4 (FF),0,0,60576,10841,"relea
 r20_signoff,2026-12-24,ecce280,sign-off,+120.1,0,+6.4 (FF),0,0,61965,10987,"release 1.3 layout with 73 spare clusters: signoff run --record SIGNOFF PASS (30 checks, 15 faults); power 25.740 / 14.272 / 1.641 mW, with delays 30.460 / 16.848 / 1.641 mW; worst spare reach 21.2 um"
 r21_release,2026-12-24,41b1a3d,release,+120.1,0,+6.4 (FF),0,0,61965,10987,"release 1.3: make signoff from a fresh clone (DEF equal to r20) and signoff run --release (31 checks, faults 16/16, the tool: row on DRC windows noted) both passed"
 r22_eco,2026-12-24,4d58285,ECO and sign-off,+120.1,0,+6.4 (FF),0,0,61965,10987,"release 1.4: metal-only ECO on release 1.3 (6 spares in c69 to c71, 18 nets rerouted on M2 to M6); signoff run eco/stall_saturate/signoff.toml --record SIGNOFF PASS (31 checks, faults 17/17, goals 8/8, frozen 0/0/0/0 cells); power 25.740 / 14.272 / 1.641 mW"
+r23_release,2026-12-24,653c109,release,+120.1,0,+6.4 (FF),0,0,61965,10987,"release 1.4: make signoff from fresh clones (release 1.3 and ECO DEFs equal to r20 and r22) and signoff run eco/stall_saturate/signoff.toml --release (32 checks, faults 18/18) passed on 943325c and 653c109; 5d36ab3 failed fault model_underived; DRC seeds 3 5 9 12 13 clean, 9 of the ECO's 13 windows; CI passed"
