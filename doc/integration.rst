@@ -88,7 +88,11 @@ rerouted on M2 to M6. Cells, places, fill, pins, ports, outline and clock
 tree are release 1.3's, so the LEF's pins and outline, the pin order and the
 floorplan hold. The views are written from the ECO layout, and LEF and
 Liberty are committed in ``eco/stall_saturate/views``; ``views/`` keeps
-release 1.3's.
+release 1.3's. Release 1.4 is commit 653c109. Its views were rebuilt by
+``make signoff`` in fresh clones of commits 943325c and 653c109 (run
+``r23_release``), which first rebuilt release 1.3's DEF with its released
+hash (1169b2c1cbdc...). The routed DEF, the LEF and both models below came
+out equal to those of r22 and to the committed copies each time.
 
 .. list-table::
    :header-rows: 1
