@@ -37,7 +37,7 @@ $(eval $(call stage,3_pins,pins,$(FLOW_OUT)/2_grid.odb))
 $(eval $(call stage,4_place,place,$(FLOW_OUT)/3_pins.odb flow/scan_stitch.tcl flow/spares.tcl scripts/spare_plan.py flow/report_placed.tcl))
 $(eval $(call stage,5_groute,groute,$(FLOW_OUT)/4_place.odb))
 
-.PHONY: floorplan place groute picture ir check-floorplan early ci model ci-signoff ci-equivalence ci-eco-formal
+.PHONY: floorplan place groute picture ir check-floorplan early ci model ci-signoff ci-equivalence
 
 floorplan: $(FLOW_OUT)/3_pins.odb
 
@@ -61,14 +61,10 @@ early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/sed.toml --early $(FLOW_OUT)/4_place.def --out build/signoff-early
 
 # what CI runs on every landing
-ci: model ci-signoff formal ci-eco-formal port-rules port-rules-mutants crossing-hold place check-floorplan ci-equivalence early
+ci: model ci-signoff formal port-rules port-rules-mutants crossing-hold place check-floorplan ci-equivalence early
 
 model:
 	cd model && python3 check_model.py 120
-
-# the formal checks of the release ECO's patched copy
-ci-eco-formal:
-	$(MAKE) eco-formal ECO=$(RELEASE_ECO)
 
 ci-signoff:
 	signoff run signoff/sed.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
@@ -432,31 +428,15 @@ eco-windows:
 	  --spares $(ECO_OUT)/flow/spares_taken.txt --out $(CHECK_OUT)/eco_windows.txt
 
 # release: every stage and view, the whole sign-off, then the own checks
-# The release is an ECO (RELEASE_ECO) on the layout of rtl/, which is
-# rebuilt and checked against the ECO's start hash first; RELEASE_ECO= signs
-# off that layout itself, as release 1.3. Release 1.3's whole sign-off took
-# 38 minutes at 8 threads in a fresh clone (run r21), so nothing else runs
-# beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Release 1.3's whole sign-off took 38 minutes at 8 threads in a fresh clone
+# (run r21), so nothing else runs beside it. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv. Release 1.4 was a metal-only ECO (eco/stall_saturate),
+# which is rebuilt from its own commit, 653c109.
 SIGNOFF_ARGS ?=
-RELEASE_ECO ?= stall_saturate
 
-ifeq ($(RELEASE_ECO),)
 signoff: $(FLOW_OUT)/$(LAYOUT).gds $(VIEWS_OUT)/check.txt
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	set -o pipefail; nice signoff run signoff/sed.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
+	$(MAKE) formal
 	$(MAKE) checks
 	$(MAKE) power
-else
-RELEASE_OUT = build/eco/$(RELEASE_ECO)
-RELEASE_ARGS = ECO=$(RELEASE_ECO) FLOW_OUT=$(RELEASE_OUT)/flow LAYOUT=9_eco VIEWS_OUT=$(RELEASE_OUT)/views CHECK_OUT=$(RELEASE_OUT)/checks \
-  CHECK_SPARES_TAKEN=$(RELEASE_OUT)/flow/spares_taken.txt
-
-signoff:
-	$(MAKE) eco ECO=$(RELEASE_ECO)
-	$(MAKE) gds views $(RELEASE_ARGS)
-	mkdir -p $(dir $(SIGNOFF_OUT))
-	set -o pipefail; nice signoff run eco/$(RELEASE_ECO)/signoff.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
-	$(MAKE) eco-formal ECO=$(RELEASE_ECO)
-	$(MAKE) checks power $(RELEASE_ARGS) DESIGN_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_OUT)/design.json"))["files"]))')" \
-	  CHECK_BENCH="$$(python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_OUT)/design.json"))["bench"]["files"]))')"
-endif

@@ -29,7 +29,8 @@ module sed_regs #(
 );
 
   localparam int COUNTERS = 5;
-  localparam logic [31:0] IDENTITY = {16'h05ED, 8'(LANES), 8'h01};
+  localparam int FIRST_SATURATING = 3;
+  localparam logic [31:0] IDENTITY = {16'h05ED, 8'(LANES), 8'h02};
 
   logic                         request_synced;
   logic                         access;
@@ -81,16 +82,20 @@ module sed_regs #(
 
   // Counters; a clear in the same cycle as a count wins. The upper half
   // counts on a flag that the lower half is all ones, so neither half waits
-  // for the other's carry.
+  // for the other's carry. The stall counters stop at all ones.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        counter_clk;
     logic [15:0] low;
     logic [15:0] high;
     logic        low_full;
+    logic        saturated;
+
+    // low_full is set exactly while low is all ones
+    assign saturated = i >= FIRST_SATURATING && low_full && &high;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (event_seen[i] | clear),
+      .enable      (event_seen[i] && !saturated || clear),
       .reset       (rst),
       .test_enable (scan_en),
       .gclk        (counter_clk)

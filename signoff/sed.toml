@@ -131,6 +131,12 @@ command = "make formal"
 says = "FAIL hold u_ahead_gate"
 
 [[fault]]
+name = "stall_counter_wraps"
+build = "make -f tests/faults/faults.mk stall_counter_wraps"
+command = "make formal"
+says = "FAIL counters: assertions failed"
+
+[[fault]]
 name = "netlist_oversized"
 build = "python3 tests/faults/netlist_oversized.py build/synth/sed.v"
 command = "make -o build/synth/sed.v build/flow/1_floorplan.odb THREADS=4"

@@ -10,7 +10,7 @@ module sed_tb;
   localparam logic [11:0] FRAME_ERRORS_ADDRESS = 12'h018;
   localparam logic [11:0] INPUT_STALLS_ADDRESS = 12'h01C;
   localparam logic [11:0] OUTPUT_STALLS_ADDRESS = 12'h020;
-  localparam logic [31:0] ID_VALUE = 32'h05ED0801;
+  localparam logic [31:0] ID_VALUE = 32'h05ED0802;
 
   localparam int BLOCKS_IN_COUNT = 0;
   localparam int BLOCKS_OUT_COUNT = 1;

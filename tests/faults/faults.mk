@@ -8,8 +8,8 @@ DATABASE_FAULTS = gates_bypassed cells_slvt outline_resized macro_turned pin_mov
 $(DATABASE_FAULTS):
 	$(LAYOUT_RUN) tests/faults/$@.tcl
 
-# the ECO's stall counters wrap again, in its patched copy
+# the stall counters wrap again
 .PHONY: stall_counter_wraps
 stall_counter_wraps:
-	sed -i 's/assign saturated = i >= FIRST_SATURATING && low_full && &high;/assign saturated = 1'"'"'b0;/' build/eco/stall_saturate/src/rtl/sed_regs.sv
-	grep -q "assign saturated = 1'b0;" build/eco/stall_saturate/src/rtl/sed_regs.sv
+	sed -i 's/assign saturated = i >= FIRST_SATURATING && low_full && &high;/assign saturated = 1'"'"'b0;/' rtl/sed_regs.sv
+	grep -q "assign saturated = 1'b0;" rtl/sed_regs.sv
