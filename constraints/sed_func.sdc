@@ -1,4 +1,4 @@
-set core_period 1111
+set core_period 1000
 set apb_period 5000
 set llr_budget 445
 set ext_budget 555

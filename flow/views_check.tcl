@@ -540,7 +540,7 @@ if {$part eq "models"} {
   write_wrapper $check_dir/wrapper.v [lmap name $lef_pins {list $name [dict get $abstract pins $name direction]}]
   read_verilog $check_dir/wrapper.v
   link_design ${design}_wrapper
-  create_clock -name $core_clock -period 1111 [get_ports $core_clock]
+  create_clock -name $core_clock -period 1000 [get_ports $core_clock]
   create_clock -name $test_clock -period 5000 [get_ports $test_clock]
   set_propagated_clock [all_clocks]
   set file [open $views_dir/$design.sdc]

@@ -1,6 +1,10 @@
 include = "signoff/sed.limits.toml"
 design = "design.json"
 
+# the 900 MHz grade times the same layout with -D func_sdc=constraints/sed_func_900.sdc
+[vars]
+func_sdc = "constraints/sed_func.sdc"
+
 [files]
 synth = "build/synth/sed.v"
 def = "build/flow/final.def"
@@ -8,7 +12,7 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sed_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
