@@ -43,6 +43,8 @@ module stager #(
   logic [SLOTS-1:0]          lowest_free;
   logic [SLOT_BITS-1:0]      lowest_free_index;
   logic [SLOTS-1:0]          free_next;
+  logic                      two_free;
+  logic                      slot_after_take;
   logic                      take;
   logic                      take_first;
   logic                      boundary_next;
@@ -147,6 +149,11 @@ module stager #(
   assign boundary_next = take ? llr_last : boundary;
   assign enabled_next = boundary_next ? enable_request : enabled;
 
+  // |free_next, with take_first applied last so that llr_valid reaches ready
+  // through a few gates rather than through the lowest-slot search
+  assign two_free = |(free_slots & (free_slots - SLOTS'(1)));
+  assign slot_after_take = |freed_slots || (take_first ? two_free : |free_slots);
+
   // llr_ready drops at a boundary while no slot is free or the enable in force is 0
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,7 +165,7 @@ module stager #(
       input_stall <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      ready <= !boundary_next || (enabled_next && |free_next);
+      ready <= !boundary_next || (enabled_next && slot_after_take);
       boundary <= boundary_next;
       enable_request <= enable;
       enabled <= enabled_next;
