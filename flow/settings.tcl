@@ -156,7 +156,7 @@ set sram_tap_tries 12
 set port_buffer BUFx4_ASAP7_75t_L
 
 # timing repair; hold margins on estimated wires and on extracted ones
-set setup_margin 0
+set setup_margin 50
 set hold_margin 10
 set routed_hold_margin 8
 # the ECO stops where a path through its patch has less slack than this, in ps
