@@ -20,12 +20,16 @@ if {$channel_mouth_depth > 0} {
 global_placement -timing_driven -skip_io -density $place_density -random_seed $place_seed
 
 source flow/scan_stitch.tcl
-source flow/spares.tcl
 
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement -random_seed $place_seed
+
+# Spares go in once the registers have settled, since improving the
+# placement can move a register by 30 um, beyond the spares' reach.
+source flow/spares.tcl
+detailed_placement
 check_placement -verbose -report_file_name $report_dir/place_legality.rpt
 
 global_connect

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# registers and clock gates as the global placement left them
+# registers and clock gates as placement left them
 set sinks_file $report_dir/spare_sinks.txt
 set stream [open $sinks_file w]
 foreach inst [$block getInsts] {
