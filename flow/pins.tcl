@@ -39,7 +39,29 @@ if {$placed != $ports} {
   error "[expr {$ports - $placed}] ports belong to no side"
 }
 
-place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_north \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+# A release's pins stay where the top level already meets them. The pin
+# placer places them only for a block with no released pins.
+if {$pin_positions eq ""} {
+  place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_north \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks
+} else {
+  set stream [open $pin_positions]
+  set kept {}
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "$pin_positions names $name, which is not a port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    lappend kept $name
+  }
+  close $stream
+  if {[llength $kept] != $ports} {
+    error "$pin_positions places [llength $kept] of $ports ports"
+  }
+}
 
 save_stage 3_pins

@@ -93,6 +93,8 @@ set west_ports {llr_* scan_en test_mode scan_in*}
 set east_ports {ext_* scan_out*}
 set north_ports {apb_* core_clk core_rst_n}
 set north_port_span {0.25 0.75}
+# release 1.4's pins, kept for the top level; empty lets the pin placer place them
+set pin_positions flow/pins_release_1_4.txt
 
 # placement and scan chains
 set place_density 0.62
@@ -143,9 +145,11 @@ set clock_leaf_buffer ""
 set clock_cluster_size ""
 set clock_cluster_diameter ""
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-# A flop that feeds another directly keeps about 20 ps of hold at FF after
-# the early derate and the hold uncertainty, so the tree's own skew is held
-# to that. It also keeps the port registers well inside 30 ps of the mean.
+# A flop that feeds another directly keeps about 23 ps of hold at FF on a
+# rising output and about 12 ps on a falling one, after the early derate and
+# the hold uncertainty. The tree's own skew is held to the first, and hold
+# repair buffers the falling cases that the skew exceeds (design review, row
+# G2). It also keeps the port registers well inside 30 ps of the mean.
 set clock_max_skew 20
 set sram_clock_pin clk
 # The SRAM clock must lead its flops by 45 ps at FF. The tap is chosen for
