@@ -1,8 +1,7 @@
 module crossing_hold_tb;
 
-  // the core clock alternates 555 and 556 ps to keep its 1.111 ns period at 1 ps precision
-  localparam real CORE_HIGH_NS = 0.555;
-  localparam real CORE_LOW_NS = 0.556;
+  localparam real CORE_HIGH_NS = 0.5;
+  localparam real CORE_LOW_NS = 0.5;
   localparam real CORE_PERIOD_NS = CORE_HIGH_NS + CORE_LOW_NS;
   localparam real APB_PERIOD_NS = 5.0;
   // the interface document's minimum low time of both resets

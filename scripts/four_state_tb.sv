@@ -1,6 +1,6 @@
 module four_state_tb;
 
-  localparam real CORE_PERIOD_NS = 1.111;
+  localparam real CORE_PERIOD_NS = 1.0;
   localparam real APB_PERIOD_NS = 5.0;
   // the interface document's minimum low time of both resets
   localparam real RESET_NS = 40.0;

@@ -2,7 +2,7 @@ module port_rules_tb;
 
   localparam int LANES = 8;
   localparam int MEMORIES = LANES + 1;
-  localparam real CORE_PERIOD_NS = 1.111;
+  localparam real CORE_PERIOD_NS = 1.0;
   localparam real APB_PERIOD_NS = 5.0;
   localparam real RESET_NS = 40.0;
   localparam int BEATS = 64;
