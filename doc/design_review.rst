@@ -8,7 +8,9 @@ come from the review of the architecture, and rows S1 and S2 from a second
 review of the plan. Rows P1 to P3 come from the power recovery after
 release 1.0 (runs r12 and r14), and row E1 from the reports of release 1.1
 (run r17). Rows C1 to C5 come from a review of the plan's section "Spare
-cells" for release 1.3, made before the spares' final layout. The plan ("Plan of the sed block") carries every
+cells" for release 1.3, made before the spares' final layout. Rows G1 to G9
+come from a review of the plan's section "Speed grades" for release 1.5,
+made before the first 1.0 GHz layout. The plan ("Plan of the sed block") carries every
 fix. The last column names the run, check or script that covers each
 finding, and a test marked as planned does not exist yet.
 
@@ -323,3 +325,91 @@ finding, and a test marked as planned does not exist yet.
        function's flip-flops, the costs table gives 0.25 points of
        utilization, and the gap before the tree is explained.
      - ``make check-gating``, ``make check-utilization``
+   * - G1
+     - SLVT priced as leakage. The plan put the forward loops, about 5,000
+       cells, on SLVT for 0.07 mW, their leakage alone. In the kit's TT
+       Liberty SLVT cells take 12 to 45% more energy a transition and 4% more
+       input capacitance, so the swap would take 0.25 to 1 mW of the 1.2 mW
+       left under the 29.8 mW ceiling, and the backward loops and combiners
+       were not counted.
+     - medium
+     - The plan states the switching cost, and the repair takes SLVT only
+       where a path needs it. No loop was swapped as a whole.
+     - r24d (1,127 SLVT cells, 1.79%), ``make power`` at both grades in the
+       release's sign-off run
+   * - G2
+     - Direct-feed hold. The plan gave a scan hop about 20 ps of hold at FF
+       from the rising-edge hold of the scan input (-3 ps). On the falling
+       edge that hold is +6.8 ps, which leaves 12.6 ps, and about 8 ps where
+       an SLVT flop launches, so the 20 ps skew limit alone does not keep
+       hold buffers off direct feeds. The plan gave no hold repair after the
+       SLVT swap.
+     - medium
+     - The plan gives about 12 ps. Hold is repaired after every setup
+       repair, after the tree and on the global routes, and again on the
+       extracted wires after detailed routing.
+     - sign-off timing on r24d (hold +7.1 ps at FF, lane 7's copy register
+       into ``odd_half``), flow +8.2 ps, 900 MHz grade on r24c +6.2 ps
+   * - G3
+     - The LLR slice is not a slice. ``llr_valid`` ran through 12 cells to
+       the stager's ready register, which clocked 55.7 ps before the mean,
+       leaving +51.0 ps at 1,000 ps against the 50 ps margin. A port into a
+       clock gate's enable has 75 to 105 ps less than one into a register.
+     - medium
+     - The plan describes the ready logic behind ``llr_valid`` and counts
+       gate enables as port endpoints. On r24b the path had 17 cells and
+       +41.3 ps in sign-off. Commit 3aecb5e computes ``ready`` from register
+       terms with the take applied last, proved equal to the old stager.
+     - sign-off setup at SS on r24d, +72.1 ps on ``llr_valid`` to
+       ``u_stager.ready`` (flow +62.9 ps)
+   * - G4
+     - No fallback for the forward loop. The all-pairs compare adds about
+       7,200 cells, which at an activity of 0.4 draw about 1.5 mW at
+       1.0 GHz against the 1.2 mW left, so two passes would reach 30.1 mW
+       against 29.8 mW.
+     - medium
+     - The plan states that the loop has no fallback within the ceiling.
+       None was needed, and the engine is unchanged.
+     - r24d, forward loop +87.8 ps in the flow at 1,000 ps
+   * - G5
+     - Ceilings of the two grades. Leakage does not scale with the clock, so
+       26.8 mW at 900 MHz allows at most about 29.77 mW at 1.0 GHz. A layout
+       at 29.79 mW would pass the 1.0 GHz ceiling and fail the 900 MHz one.
+     - low
+     - Both grades are measured on the same layout, each at its own clock
+       against its own ceilings.
+     - ``make power POWER_GRADE=1000`` and ``POWER_GRADE=900`` in the
+       release's sign-off run
+   * - G6
+     - IR bound. The plan scaled run r20's 2.15% by 1.0/0.9 to 2.39%, but
+       the cells' power may rise to the 29.8 mW ceiling, 1.158 times r20's,
+       which gives 2.49%.
+     - low
+     - The plan bounds the drop at 2.49%, still under 3%.
+     - ``make ir`` on r24c's placement, 2.16% on VDD and 1.66% on VSS
+   * - G7
+     - SRAM clock lead. The plan gave 80 to 110 ps at SS, but r20's read
+       and write slacks imply about 167 ps. The SRAM's view is the same at
+       every corner, so a larger lead comes off the read capture's hold at
+       SS.
+     - low
+     - The plan gives the lead that the flow builds, a tap chosen for 55 ps
+       at FF with 45 ps as the least, 56.4 to 79.2 ps at FF and 95.3 to
+       137.8 ps at SS on r24d.
+     - the flow's clock report, sign-off hold at SS on r24d (+10.7 ps into
+       lane 7's ``read_word``)
+   * - G8
+     - Which timer is judged. The plan said sign-off's setup is the one
+       judged, so a layout at -5 ps in the flow and +12 ps in sign-off would
+       pass the plan and fail the targets.
+     - low
+     - Both timers are judged, each at least 0, and the plan holds both to
+       its 50 ps margin at SS.
+     - r24d, flow +62.9 ps and sign-off +72.1 ps of setup at SS
+   * - G9
+     - Multi-pin delay. The plan gave 9.4 ps for the flow's joint-input
+       delay on lane 3's path in one place and 14.8 ps in another.
+     - low
+     - The plan keeps one figure, 9.4 ps on the worst slack as the average
+       of the two orders (8.9 and 4.2 ps on two gates before the derate).
+     - run ``r22_correlation``

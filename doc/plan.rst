@@ -6,9 +6,10 @@ enumerative run-length code. It takes blocks of 512 six-bit LLRs from the
 detector, runs a max-log forward-backward pass over the code's twelve-state
 counting trellis, and returns six-bit extrinsic values to the LDPC decoder.
 Eight lanes each decode one block at one trellis position per cycle at
-900 MHz. The block is built flat in ASAP7 as one level, with nine 256x256
-SRAMs and about 50,000 cells. What is seen at its ports and registers is
-specified in the document "Interface of the sed block".
+1.0 GHz, and the same layout serves a 900 MHz grade. The block is built flat
+in ASAP7 as one level, with nine 256x256 SRAMs and about 50,000 cells. What
+is seen at its ports and registers is specified in the document "Interface
+of the sed block".
 
 Trellis and arithmetic
 ----------------------
@@ -200,20 +201,30 @@ Clocks, resets and modes
 ------------------------
 
 The block has two clocks, which enter on the north edge. ``apb_clk`` is
-asynchronous to ``core_clk``.
+asynchronous to ``core_clk``. The core clock is the front end's sample rate
+over four, so the 1.0 GHz grade follows from a front end at 4.0 GS/s and the
+900 MHz grade from one at 3.6 GS/s. Both grades use one layout, closed at
+1.000 ns, and their constraints differ only in the core period
+(``constraints/sed_func.sdc`` and ``constraints/sed_func_900.sdc``). Sign-off
+times the 900 MHz grade with ``-D func_sdc=constraints/sed_func_900.sdc``.
+The specification's limit on the core period is 1.111 ns at most, which both
+grades meet.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - mode ``func``
+     - mode ``func``, 1.0 GHz grade
+     - mode ``func``, 900 MHz grade
      - mode ``shift``
      - registers
    * - ``core_clk``
+     - 1.000 ns (1.0 GHz)
      - 1.111 ns (900 MHz)
      - 10 ns
      - stager, lanes, gather, registers, core side of the bridge
    * - ``apb_clk``
+     - 5.0 ns (200 MHz)
      - 5.0 ns (200 MHz)
      - 10 ns
      - APB side of the bridge
@@ -296,8 +307,8 @@ synchronizer is allowed one extra edge for a metastable first stage.
      - The synchronizer takes 3 edges. The clock gates latch the forced
        enable in the low phase that follows, and every register resets at
        the next edge.
-     - 4 ``core_clk`` edges, 4.4 ns
-     - 36 ``core_clk`` cycles, 40 ns
+     - 4 ``core_clk`` edges, 4.0 ns at 1.0 GHz and 4.4 ns at 900 MHz
+     - 40 ns, which is 40 ``core_clk`` cycles at 1.0 GHz and 36 at 900 MHz
    * - ``core_rst_n``, bridge
      - The bridge's synchronizer takes 3 edges. At the next edge a waiting
        transfer ends and the request to the core falls. The core's request
@@ -325,9 +336,9 @@ transfer while the logic behind it is in reset (design review, R6). Because
 assertion is synchronized too, these outputs fall just after a clock edge and
 never within a cycle, so the detector and the LDPC decoder, which are not in
 reset, see a clean handshake. The AND gate lies between the last register and
-the pin and counts against the port's output budget (section "Budgets"). The
-interface document (section "Resets") states which beats belong to the block
-that a core reset drops.
+the pin and counts against the port's output budget (section "Speed
+grades"). The interface document (section "Resets") states which beats
+belong to the block that a core reset drops.
 
 Memories
 --------
@@ -433,10 +444,15 @@ different blocks interleave in an order left to the gather's round-robin
 arbiter, and the tag tells them apart. The interface leaves this order free,
 so no lane ever waits for another.
 
-Register slices. Both stream ports have a register slice at the pins, so no
-combinational path runs from one port to another or from ``ext_ready`` into
-the arbiter. Each port budget then covers one register and the wire to its
-pin (section "Budgets").
+Register slices. The data of both stream ports pass through a register at
+the pins, so no combinational path runs from one port to another or from
+``ext_ready`` into the arbiter. The handshake inputs do not end at one
+register. ``llr_valid`` forms the stager's take, which sets the next
+``ready``, the block boundary, the enable in force, the free slots and the
+enable of the beat register's clock gate. ``ext_ready`` opens the output
+register's clock gate and loads the slice's valid and skid flags and the
+credits. Each port budget therefore covers this logic and these clock gate
+enables as well as the wire to the pin (section "Speed grades").
 
 Links. The links from the stager to the lanes and from the lanes to the
 gather are registered at both ends and use credits, so a stall needs no
@@ -550,6 +566,13 @@ wires cross any north-south cut of the spine, about 4 um of M4 and M6 tracks.
      - none
      - 0
 
+The pin placer placed the pins of releases 1.0 to 1.3 from the netlist's
+connections, so each new layout moved them along their edges. From release
+1.5 on, every pin keeps release 1.4's place, layer and size
+(``flow/pins_release_1_4.txt``), so that a top level routed to an earlier
+release meets the new one unchanged. The ports on each edge keep their
+budgets, which count from the mean clock arrival wherever the pin sits.
+
 Routing layers. Signals use M1 to M7. The top level takes one M7 track in
 three over the whole block for the read path's buses, so the block routes on
 the other two. M8 and M9 carry power only.
@@ -625,20 +648,25 @@ Clock tree and power
 Tree. ``core_clk`` enters at the north centre, and its trunk runs east and
 west along the band. Each lane's subtree starts at the lane's root gate above
 its channel. The ``apb_clk`` tree is small and stays in the north centre with
-the bridge. The register slices of each stream port hang from one branch
-near their edge, so that their clock arrivals stay close to the mean, which
-the port budgets count from.
+the bridge. The port registers take their clock from the tree like any other
+register, and every port path is timed with its own register's arrival.
 
-Skew. A scan flop that feeds another directly keeps about 20 ps of hold at
-FF: its clock to output of about 29 ps, derated early by 5%, and the scan
-input's hold of about -3 ps, less the hold uncertainty of 10 ps. The tree's
-own skew is therefore limited to 20 ps, so that skew alone never costs a
-hold buffer between two flops of the tree. The limit also keeps the port
-registers well inside the window that sign-off allows around their mean
-arrival (5% of the period or 30 ps). On-chip variation of the clock paths
-after they part comes on top and is repaired with the rest of hold. The
-clock-tree stage reports latency and skew for every gated branch and the
-lead of every SRAM clock pin, at SS and FF.
+Skew. A scan flop that feeds another directly keeps about 12 ps of hold at
+FF. On a falling output its clock to output is about 31 ps, 29.4 ps after
+the early derate of 5%, and the scan input's hold on that edge is about
++7 ps, which leaves 12.6 ps after the hold uncertainty of 10 ps. A rising
+output keeps about 23 ps, and an SLVT flop that launches keeps about 8 ps.
+The tree's own skew is limited to 20 ps, which bounds the hold buffers that
+skew costs but does not keep every direct feed free of them. Hold is
+therefore repaired after every setup repair, after the tree and again on
+the global routes, and once more on the extracted wires after detailed
+routing, because a cell that the setup repair swaps or upsizes shortens the
+paths through it. On run r24d sign-off's worst hold is +7.1 ps at FF, on
+lane 7's forward copy register into ``odd_half``, a direct feed. Sign-off
+allows the port registers 5% of the period around their mean arrival, and
+on run r24d they stayed within 23.9 ps of it at SS. The clock-tree stage
+reports latency and skew for every gated branch and the lead of every SRAM
+clock pin, at SS and FF.
 
 Buffers. The tree is built from BUFx2, BUFx3, BUFx4f, BUFx6f and BUFx8, with
 BUFx8 at the root of each net, and the tree builder sizes each cell by its
@@ -657,11 +685,19 @@ macro's inputs, by at least 45 ps at FF (design review, R12). The macro's
 hold of 50 ps, derated by 10%, and the hold uncertainty of 10 ps ask for
 65 ps. The driving flip-flop's clock to output at FF is about 30 ps, so the
 macro's clock must lead by at least 35 ps, and 45 ps leaves about 10 ps for
-on-chip variation and the spread of arrivals. The same buffers give about 80
-to 110 ps at SS, because buffers slow down there and wires do not. The lead
-is built in the tree, with no delay cells on the macros' inputs. The read
-path gains it, and the write path pays it from ample slack (section
-"Budgets").
+on-chip variation and the spread of arrivals. The clock-tree stage takes
+each SRAM's clock from the nearby tap with the smallest lead at FF of at
+least 55 ps, 10 ps more than the least, which routing and later repairs may
+take, and its clock report counts every SRAM under 45 ps. On run r24d the
+leads came out at 56.4 to 79.2 ps at FF. At SS the buffers take about twice
+as long and the wires do not, so the same taps give 95.3 to 137.8 ps (the
+flow's clock report, run r24d). The lead is built in the tree, with no delay cells on the
+macros' inputs. The read path gains it, and the write path pays it from
+ample slack (section "Speed grades"). The SRAM's view is the same at every
+corner, so at SS the larger lead comes off the hold of the register that
+captures the read data. That was sign-off's worst hold at SS on run r24d,
++10.7 ps into lane 7's ``read_word``, and the flow repairs it with the rest
+of hold.
 
 Clock gates. Each gate is a ``clock_gate`` wrapper around the kit's
 integrated clock gate, with its test enable on ``scan_en``. Each lane has a
@@ -697,9 +733,12 @@ is planned. The datapath words hold on clocked edges only when the LLRs
 saturate, and only a compare of their data could gate them, which for the
 forward metrics would sit in the compare loop.
 
-Threshold voltage. LVT is the main flavour. The forward engines, about 16% of
-the cells, may use SLVT where their loop needs it. SLVT stays under the
-specification's limit of 32% of cells.
+Threshold voltage. LVT is the main flavour, and the repair takes SLVT only
+where a path needs it. An SLVT cell costs switching power as well as
+leakage. It leaks about ten times as much as its LVT twin, and in the kit's
+TT Liberty it takes 12 to 45% more energy a transition and has about 4% more
+input capacitance. The SLVT share of release 1.5 is given in section "Speed
+grades", against the specification's limit of 32% of cells.
 
 Power. Power is standard-cell power at TT, from testbench activity on the
 final netlist, for three loads.
@@ -711,7 +750,7 @@ final netlist, for three loads.
      - testbench run
      - positions a cycle
      - limit, as a share of two passes
-   * - two passes at 3.2 Gb/s
+   * - two passes
      - ``+test=workload``
      - 7.11
      - reference
@@ -724,19 +763,19 @@ final netlist, for three loads.
      - 0
      - at most 15%
 
-Two passes of a 3.2 Gb/s stream are 6.4 G positions a second, or 7.11 in a
-cycle of 1.111 ns. At one pass the lanes do half the work, and with dispatch
-to the lowest-numbered lane about half of them stop. If one pass costs the
-idle floor and half of the rest, it comes to 57.5% of two passes with idle at
-its full 15%, and to less with a lower floor. The margin is small, so clock
-power that runs on a root gate alone must stay near zero, which is why no
-lane register hangs from one.
+Each load is set in positions a cycle, so it is the same work per cycle in
+both grades (section "Speed grades" gives the stream rates). At one pass the
+lanes do half the work, and with dispatch to the lowest-numbered lane about
+half of them stop. If one pass costs the idle floor and half of the rest, it
+comes to 57.5% of two passes with idle at its full 15%, and to less with a
+lower floor. The margin is small, so clock power that runs on a root gate
+alone must stay near zero, which is why no lane register hangs from one.
 
 Since release 1.1 the block also holds release 1.0's figures as ceilings, by
-the same method: at most 26.8 mW at two passes (10% below 1.0's 29.743 mW),
-one pass at most 57.1% of two passes, and idle at most 2.585 mW. Setup slack
-at SS in ``func`` stays at least 56 ps (5% of the period), because every path
-through an SRAM rests on its typical-only view.
+the same method, and section "Speed grades" gives them for each grade. Setup
+slack at SS in ``func`` stays at least 5% of the period (50 ps at 1.0 GHz and
+56 ps at 900 MHz), because every path through an SRAM rests on its
+typical-only view.
 
 Scan
 ----
@@ -895,8 +934,9 @@ the leaf buffer that the new registers would otherwise hang on, so that the
 gated leaf keeps the leaf's latency, and hold at FF is timed again in both
 modes.
 
-Placement. The clusters follow the registers. After global placement every
-flip-flop and clock gate of the function (17,773 at release 1.3) is
+Placement. The clusters follow the registers. Once the placement has been
+legalized and improved, every flip-flop and clock gate of the function
+(17,773 at releases 1.3 and 1.5) is
 grouped, one cluster for each 256, by k-medians in the Manhattan metric,
 seeded with the placer's seed. The clusters are thus densest where the
 registers are: in each lane's band above its SRAM, in the stager at the west
@@ -905,7 +945,10 @@ bridge. Each centre then moves to the nearest register of its group, so that
 it lies in the rows, never on a macro or in a channel. A register still
 farther than 22 um from every centre gets a cluster of its own, by a greedy
 cover. The cluster's cells are put in two rows about its centre, and the
-legalizer settles them.
+legalizer settles them. Release 1.3 placed the clusters right after global
+placement. On the first 1.0 GHz layouts the improvement pass that follows
+moved a register of the register block by 33 um, and two registers ended
+beyond 30 um (run r24c), so the clusters now come after it.
 
 .. list-table::
    :header-rows: 1
@@ -926,25 +969,29 @@ legalizer settles them.
        28 um), 256 left 2 (worst 23 um)
      - 256
    * - clusters
-     - 17,773 / 256, and 3 for reach
-     - 73
+     - 70 by density (17,773 / 256, rounded up) and 4 for reach (run r24d)
+     - 74
    * - spare cells
-     - 73 x 18, and a tie cell in each cluster
-     - 1,314 and 73 tie cells, 1,387 cells
+     - 74 x 18, and a tie cell in each cluster
+     - 1,332 and 74 tie cells, 1,406 cells
    * - spare area
-     - 73 x 2.333 um2
-     - 170.3 um2, 1.6% of the routed cell area and 0.25 points of
-       utilization over the core
+     - 74 x 2.333 um2, from ``make check-spares`` (run r24d)
+     - 172.63 um2, 1.56% of the routed cell area of 11,062.85 um2 and 0.25
+       points of utilization over the core
    * - leakage at TT
-     - 73 x 20.8 nW
-     - 1.52 uW
+     - 74 x 20.8 nW, from ``make check-spares`` (run r24d)
+     - 1.5375 uW
    * - worst reach on the routed layout
-     - ``make check-spares`` (run r20)
-     - 21.2 um
+     - ``make check-spares`` (run r24d)
+     - 21.22 um
    * - power at TT, two passes / idle
      - ``make power`` against release 1.2, with the spare flip-flops on
        leaf gates and the tree rebuilt (run r20)
      - clock group +0.108 / +0.082 mW, standard cells +0.072 / +0.086 mW
+
+Release 1.3's layout had 73 clusters, 3 of them for reach, with 1,387 cells,
+170.3 um2 and 1.52 uW, and a worst reach of 21.2 um (run r20). The power
+row is release 1.3's.
 
 Names and protection. A cluster is ``spare_cNN``, numbered by its centre
 from south to north. Its cells are ``spare_cNN_<cell>_<i>`` (for example
@@ -976,7 +1023,9 @@ Budgets
 -------
 
 Every figure below is a derived estimate. Synthesis and placement replace
-them with measured figures, which the run records keep.
+them with measured figures, which the run records keep. The core clock's
+timing budgets (forward loop, combiner, SRAM ports and stream ports) are
+derived for both grades in section "Speed grades".
 
 .. list-table::
    :header-rows: 1
@@ -988,32 +1037,6 @@ them with measured figures, which the run records keep.
      - 8 lanes x 512 positions / 520 cycles
      - 7.88 positions a cycle, against 7.11 needed for two passes and the
        goal of at least 7.8
-   * - forward loop at SS
-     - 1,111 ps less 35 ps uncertainty, about 75 ps clock to output, about
-       25 ps setup and about 50 ps for 5% on-chip variation
-     - about 910 to 940 ps for logic and wire, against about 600 to 700 ps
-       for two comparator depths with one-hot selects
-   * - SRAM read at SS
-     - 1,111 ps and the macro's clock lead of about 80 ps, less 240 ps
-       derated clock to output, about 25 ps setup, 35 ps uncertainty and
-       about 50 ps for on-chip variation
-     - about 840 ps for the wire from the pin edge into the band
-   * - SRAM write at SS
-     - 1,111 ps less a clock lead of up to 110 ps, about 90 ps clock to
-       output into a long wire, 55 ps derated setup, 35 ps uncertainty and
-       about 50 ps for on-chip variation
-     - about 770 ps for the wire down to the pin edge
-   * - LLR input
-     - 1.111 - 0.445 ns
-     - 0.666 ns from the pin to the first register, and from the last
-       register to ``llr_ready``
-   * - extrinsic output
-     - 1.111 - 0.555 ns
-     - 0.556 ns from the last register to the pin, and from ``ext_ready`` to
-       the first register
-   * - APB
-     - 5.0 - 2.0 ns
-     - 3.0 ns on each side
    * - every port in shift
      - 20% of 10 ns
      - 2.0 ns of external delay each way
@@ -1042,6 +1065,393 @@ figure in the row above. The locked ``cells`` of 100,000 is the ceiling of
 sign-off's size check, set at twice the planned size because synthesis
 settings alone move the count by about half.
 
+Speed grades
+------------
+
+The block is closed once, at 1.000 ns, and the same layout serves both grades
+(section "Clocks, resets and modes"). Release 1.5 is a new layout from
+synthesis on, in the frozen outline. Synthesis at 1,000 ps gave 53,409 cells,
+the repair works to a setup margin of 50 ps, and the spare clusters go in
+after the placement has been improved. Run r24d gave a routed layout of
+62,851 cells without taps and fill, with no router violation, after runs
+r24a to r24c. The release's layout, run r24e, differs from it only in that
+every pin keeps release 1.4's place (section "Floorplan"), and its figures
+are in the run records. The figures below are r24d's. Figures of run r20 were measured at
+1,111 ps on release 1.3's layout, on which release 1.4 is a metal-only ECO,
+and are kept where they explain a path. Figures of the kit's Liberty are
+read at SS, and leakage at TT. A figure that names no run is a derived
+estimate.
+
+Setup budget. A path between two registers of the forward loop has the time
+below for its logic at SS. The loop's registers of one lane all hang from the
+lane's state gate, so the removal of common-path pessimism gives back almost
+all of the on-chip variation of their clock paths.
+
+.. list-table:: Setup budget of a forward-loop path at SS (ps)
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - 1,111 ps
+     - 1,000 ps
+   * - period
+     -
+     - 1,111
+     - 1,000
+   * - setup uncertainty
+     - the specification's
+     - 35
+     - 35
+   * - setup of the capturing flip-flop
+     - ``SDFHx1`` in the kit's LVT Liberty at SS, 23.4 ps at 20 ps data slew
+       and 32 ps clock slew (23.9 ps on the loop's worst path, run r20)
+     - 24
+     - 24
+   * - clock to output of the launching flip-flop
+     - the same Liberty, 67.7 ps to QN at 32 ps clock slew and 1.7 fF, times
+       the late derate of 1.05 (70.7 ps, run r20)
+     - 71
+     - 71
+   * - clock skew after pessimism removal
+     - launch timed late (1.05) and capture early (0.95) put the two clocks
+       63.2 ps apart, and the removal of common-path pessimism gave back 56.9
+       ps (run r20)
+     - 6
+     - 6
+   * - left for logic and wire
+     - late-derated by 1.05
+     - 975
+     - 864
+   * - the same at the Liberty's delays
+     - divided by 1.05
+     - 929
+     - 823
+   * - left with the setup margin
+     - less 5% of the period (section "Clock tree and power")
+     - 919
+     - 814
+
+Registers on different branches get less back. The combiner's stages hang from
+different gates and kept 26.2 ps of skew on their worst path in run r20, and
+the backward loop kept 28.3 ps.
+
+Path classes. The table gives the worst setup slack of each class at SS
+from the flow's path report (``make paths``). On release 1.3's layout the
+flow was about 17 ps more pessimistic than sign-off on the forward loop
+(run ``r22_correlation``). Taken out in either order, 9.4 ps of that on
+average is a delay that the flow's timer adds where one net drives several
+inputs of a gate, as on two ``OA332x1`` gates of lane 3's loop (8.9 and
+4.2 ps before the derate), and 7.7 ps comes from its larger extracted
+capacitance. The port delays are absolute, so before synthesis and repair
+at 1,000 ps every class lost exactly the 111 ps by which the period shrinks.
+
+.. list-table:: Worst setup slack at SS by class, flow (ps)
+   :header-rows: 1
+
+   * - class
+     - at 1,111 ps (run r20)
+     - at 1,000 ps (run r24d)
+   * - forward loop
+     - +103.0
+     - +87.8
+   * - combiner
+     - +116.8
+     - +72.1
+   * - backward loop
+     - +156.7
+     - +115.7
+   * - data ports
+     - +162.0
+     - +75.5
+   * - stager, other
+     - +228.9
+     - +137.4
+   * - clock gate enables
+     - +234.0
+     - +184.8
+   * - gather
+     - +250.8
+     - +194.5
+
+The SRAM paths are given below. On run r24d the flow's final report gives
++62.9 ps as the worst setup slack of ``core_clk``, on ``llr_valid`` to the
+stager's ``ready``, 12.6 ps less than the path report gives for the data
+ports, a difference that has not been traced. Sign-off gives +72.1 ps on the
+same path. Both timers are judged. Sign-off's setup and hold and the flow's final report
+must each be at least 0, and the plan holds both to its own margin of 5% of
+the period at SS. The 900 MHz grade, timed by sign-off on run r24c's layout,
+keeps +189.4 ps of setup and +6.2 ps of hold.
+
+Hold and mode ``shift`` do not depend on the core period, but the cells
+that the setup repair swaps or upsizes at 1,000 ps shorten hold paths, so
+hold is repaired after every setup repair (section "Clock tree and power",
+which gives sign-off's worst hold). The flow's worst hold on run r24d is
++8.2 ps.
+
+Forward loop. State 11's new metric is the largest of the twelve. The LLR's
+share already sits on the eleven zero-run transitions (section "Trellis and
+arithmetic"), whose subtract is short, so the loop is the compare and select
+alone. Its worst path in run r20, from ``metric[32]`` to ``metric[119]`` of
+lane 3, passes the stages of ``fwd_engine`` below.
+
+.. list-table:: Worst forward-loop path at SS in run r20 (ps, late-derated)
+   :header-rows: 1
+
+   * - stage
+     - RTL
+     - cells on the path
+     - delay
+   * - clock to output
+     - ``metric``
+     - ``SDFHx1``
+     - 70.7
+   * - fan-out of the metric bit
+     -
+     - ``INVx1`` with 10 loads
+     - 45.7
+   * - first comparator depth
+     - ``at_least`` within a group of four
+     - ``AO32``, three ``OA332``, ``AO221``, ``OA21``, ``FA``
+     - 282.5
+   * - one-hot pick
+     - ``pick``
+     - ``OR3``, ``INVx1`` with 10 loads
+     - 49.9
+   * - group select
+     - ``group_best``
+     - ``AO32``, ``AO221``
+     - 95.8
+   * - second comparator depth
+     - ``win01``, ``win02``, ``win12``
+     - ``AO32``, ``OA332``, ``OA331``, two ``OA332``, ``AO21``, ``XOR2``
+     - 288.9
+   * - one-hot pick
+     - ``winner``
+     - ``INVx1``, ``AND3x2`` with 10 loads
+     - 63.4
+   * - final select
+     - ``best``, into ``metric[11]``
+     - ``AO332``
+     - 46.0
+   * - total
+     -
+     - 22 cells after the register
+     - 942.8
+
+The two comparator depths take 571 ps of the 872 ps of logic and wire. At
+1,000 ps that must come down to 864 ps to close, and to 814 ps, 58 ps or 7%
+less, to keep the margin. Synthesis and repair at 1,000 ps did this with the
+engine unchanged. The worst loop path of run r24d, lane 6's ``metric[32]``
+to ``metric[118]``, takes 846.4 ps over 23 cells, the register's clock to
+output included.
+
+Combiner. Its worst path in run r20, from ``one_best`` to ``difference`` of
+lane 1, runs from the group register through the largest of the three forward
+group maxima, its clamp at zero and the 12-bit subtract. It has 25 cells and
+takes 914.0 ps, of which 96.7 ps is the register's clock to output. It is
+feed-forward, so a pipeline register can split it. None was needed. On run
+r24d its worst path starts at lane 1's ``zero_best`` and has 22 cells.
+
+SRAM paths. Each metric SRAM reads on one cycle and writes on the next, so
+each access is a path of one period, wiring included. The macro's own minimum
+period is 157 ps in its Liberty. Its 218 ps clock to output and 50 ps setup
+are taken 10% higher, because its view is typical only (section "Memories").
+
+.. list-table:: Worst setup slack of the SRAM paths at SS, flow (ps)
+   :header-rows: 1
+
+   * - path
+     - at 1,111 ps (run r20)
+     - at 1,000 ps (run r24d)
+   * - metric store, read
+     - +898.3
+     - +790.4
+   * - metric store, write
+     - +575.7
+     - +478.3
+   * - stager's SRAM
+     - +613.8
+     - +494.1
+
+Both directions keep many times the margin, so the lead stays as the
+clock-tree stage builds it.
+
+Ports. The specification's limits hold each port budget as a minimum of the
+external delay in the constraints, so the budgets stay absolute and the
+block's own share shrinks with the period.
+
+.. list-table:: Port budgets in mode ``func``
+   :header-rows: 1
+
+   * - interface
+     - external delay
+     - inside the block at 1,000 ps
+     - at 1,111 ps
+   * - LLR input, ``llr_ready`` too
+     - 445 ps
+     - 555 ps from the pin to the first register or clock gate, and from
+       the last register to ``llr_ready``
+     - 666 ps
+   * - extrinsic output, ``ext_ready`` too
+     - 555 ps
+     - 445 ps from the last register to the pin, and from ``ext_ready`` to the
+       first register or clock gate
+     - 556 ps
+   * - APB, on ``apb_clk`` at 5.0 ns
+     - 2.0 ns
+     - 3.0 ns on each side
+     - 3.0 ns
+   * - scan ports
+     - 20% of the period
+     - 800 ps
+     - 889 ps
+
+The worst port path runs from ``llr_valid`` through the stager's ready logic
+(section "Dataflow, ordering and links") to its ``ready`` register, not
+through a single register at the pin. In run r20 it had 12 cells and
+395.4 ps of data, and its register clocked 55.7 ps before the mean arrival
+that the budget counts from, which would have left +51.0 ps at 1,000 ps. On
+run r24b it had 17 cells, eight of them the search for the lowest free
+slot, and kept +41.3 ps in sign-off. Commit
+3aecb5e computes the next ``ready`` from two terms of registers alone, any
+free slot and at least two free slots, and lets the take choose between them
+last. On run r24d the path has eight gates behind the port buffer and two
+hold buffers, and it is the worst of ``core_clk`` in both timers (under
+"Path classes" above). A port path that ends at a clock gate's enable has
+less time than one that ends at a register, because the gate's clock comes
+ahead of its registers and its enable setup is about twice a flip-flop's.
+Such a path, ``ext_ready`` into the output register's gate, was sign-off's
+worst on run r24a (+33.1 ps), and these paths are timed as port paths with
+the rest.
+
+Stream rate. Each load keeps its positions a cycle in both grades. Two passes
+of a 3.2 Gb/s stream are 6.4 G positions a second, which at 900 MHz is 7.11
+positions a cycle. At 1.0 GHz the same 7.11 a cycle are 7.11 G positions a
+second, or two passes of a 3.56 Gb/s stream (3.2 Gb/s x 1.0/0.9, or 4.0 GS/s x
+3.2/3.6). One pass is 3.56 positions a cycle in both grades. Eight lanes give
+7.88 a cycle (section "Budgets"), 10.8% over two passes in both grades.
+
+Power. The targets are standard-cell power at TT from the testbench runs, at
+zero delay, which is the method by which release 1.1 set its ceilings (section
+"Clock tree and power"). Dynamic power scales with the clock, so the ceilings
+in milliwatts scale by 1.0/0.9 and the shares stay as they are.
+
+.. list-table:: Power targets
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz grade
+     - 1.0 GHz grade
+     - derivation
+   * - two passes
+     - at most 26.8 mW
+     - at most 29.8 mW
+     - 10% below release 1.0's 29.743 mW (26.77 mW, rounded up), then
+       26.8 mW x 1.0/0.9 = 29.78 mW
+   * - one pass
+     - at most 57.1% of two passes
+     - at most 57.1% of two passes
+     - the specification's bar is 60%
+   * - idle, clocks running
+     - at most 2.585 mW
+     - at most 2.87 mW
+     - 2.585 mW x 1.0/0.9 = 2.872 mW, which is 9.6% of 29.8 mW, against the
+       specification's bar of 15%
+   * - static IR drop
+     - at most 3% per rail, each SRAM at 6 mW
+     - the same
+     - the specification's
+
+Leakage does not scale with the clock, so a layout's power at 900 MHz is 0.9
+of its dynamic power at 1.0 GHz plus its leakage. With run r20's leakage of
+0.091 mW the 900 MHz ceilings allow at most about 29.77 mW and 2.86 mW at
+1.0 GHz, so the 1.0 GHz ceilings never bind on their own. Both grades are
+therefore measured on the one layout, each at its own clock and against its
+own ceilings (``make power POWER_GRADE=1000`` and ``make power
+POWER_GRADE=900``), and both are held to the specification's bars as well,
+idle at most 15% and one pass at most 60% of two passes.
+
+Release 1.3 measured 25.740 mW at two passes, 14.272 mW (55.4%) at one pass
+and 1.641 mW idle at 900 MHz (run r20). Scaled by 1.0/0.9 these come to
+about 28.6, 15.9 and 1.82 mW at 1.0 GHz, so the two-pass ceiling left about
+1.2 mW for the closure below. Static IR drop was 2.15% on VDD in run r20.
+The SRAMs stay at 6 mW each, and the cells' power may rise to the 29.8 mW
+ceiling, 1.158 times run r20's, so the drop stays under 2.15% x 1.158 =
+2.49%. ``make ir`` on run r24c's placement gave 2.16% on VDD and 1.66% on
+VSS.
+
+Closure. The measures below are allowed, cheapest first. Each keeps the
+reference model bit-exact, and a change of latency at a port goes into the
+interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - what it gives
+     - what it may not do
+   * - synthesis and repair at 1,000 ps
+     - The flow's constraints carry 1,000 ps, so synthesis builds faster
+       comparators where run r20's netlist, made for 1,111 ps, did not need
+       them, and the repair works to the 50 ps margin. Synthesis alone
+       brought the forward loop to +40.1 ps (run r24a), and the repair took
+       it over the margin (run r24d). Gates with one net on
+       several pins, on which the flow's timer adds a delay (under "Path
+       classes" above), were not kept out of synthesis.
+     - change a register, a clock gate or the function
+   * - placement
+     - Each lane's forward engine, its 120 state registers and their compare
+       logic, could be placed compactly above its channel. The loop's wires
+       add only 4 ps, but their capacitance slows the cells. The flow's
+       larger extraction alone cost 7 to 10 ps on lane 3's path, so
+       compaction is worth at most about 10 ps. It was not needed.
+     - move a macro, a pin or the outline, or exceed the placer's density
+   * - SLVT on the loop's cells
+     - At SS the SLVT cells of the loop path take 0.80 to 0.82 of the LVT
+       delay, and an SLVT ``SDFHx1`` takes 52 to 54 ps to QN against 67 to 68
+       ps (the kit's Liberty). That is about 150 to 180 ps on the forward loop
+       and about 110 ps on the combiner's LVT cells. The cost is switching
+       power as well as leakage (section "Clock tree and power"). On the
+       forward loops alone, about 5,000 cells, the switching part comes to
+       about 0.2 to 0.9 mW at 1.0 GHz beside 0.07 mW of leakage, which takes
+       20 to 80% of the 1.2 mW left, and it grows with every cell swapped in
+       the backward loops and the combiners. No loop was therefore swapped
+       as a whole. The repair took SLVT where a path needed it, 1,127 cells
+       or 1.79% (run r24d), against 1.1% in run r20.
+     - exceed the specification's limit of 32% of cells, or change the spare
+       cells, which stay LVT
+   * - RTL
+     - Feed-forward logic (combiner, gather, stager) may take a pipeline
+       register or be restructured. The stager's ready logic was
+       restructured (commit 3aecb5e, under "Ports" above). In the combiner, a
+       register between the group maxima and the subtract would split the
+       25-cell path and add one cycle to a lane's latency, which stays
+       within the 1,200 cycles that the interface promises. The forward and
+       backward engines stay at one trellis position a cycle, but their loop
+       logic may be restructured. The forward engine could compare all
+       twelve metrics in all 66 pairs at once and select with one twelve-way
+       one-hot AND-OR, one comparator depth in place of two, in about 600 to
+       650 ps in place of 943 ps. The forward spread bound of 469 (section
+       "Trellis and arithmetic") keeps the wrap-around compare a total order,
+       so any order of comparison gives the same maximum. That change costs
+       45 comparators a lane, about 7,200 cells, which at an activity of 0.4
+       with the lanes busy 90% of cycles draw about 1.5 mW at 1.0 GHz. That
+       is more than the 1.2 mW left, so the forward loop has no fallback
+       within the two-pass ceiling. Release 1.5 did not need one.
+     - add a register, clock gating or data isolation inside a loop, or change
+       a loop's function
+   * - clock tree
+     - nothing for the loop
+     - spend skew on a loop whose registers all feed each other. State 11's
+       register is one of the twelve that it compares, so a later capture
+       clock delays its own launch by as much and its path to itself gains
+       nothing. The tree's own skew stays within 20 ps.
+
+Release 1.5 closed with synthesis and repair at 1,000 ps and the change to
+the stager's ready logic (run r24d). Every class keeps the 50 ps margin in
+both timers, and no placement constraint, clock skew, loop change or
+pipeline register was spent.
+
 Verification
 ------------
 
@@ -1068,7 +1478,7 @@ interface document. It has exactly these runs.
        blocks after the first eight have left
      - prints ``FIGURE positions_per_cycle``, which must be at least 7.8
    * - ``+test=workload``
-     - two passes at 3.2 Gb/s (7.11 positions a cycle)
+     - two passes (7.11 positions a cycle)
      - every value, and the activity for the two-pass power figure
    * - ``+test=onepass``
      - one pass (about 3.6 positions a cycle)
