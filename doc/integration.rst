@@ -77,6 +77,21 @@ The netlist holds every logic cell, clock buffer and hold buffer of the
 layout. Fill (``FILLER*``) and tap (``TAPCELL_ASAP7_75t_L``) cells are left
 out. A netlist for LVS with supply connections is not among the views.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new layout of release 1.4's function (revision 2) in the
+same outline, closed with a core period of 1,000 ps for the 1.0 GHz grade.
+The same layout serves the 900 MHz grade. Its functional constraints,
+``constraints/sed_func_900.sdc``, differ from the 1.0 GHz ones only in the
+core period. Every pin keeps release 1.4's position, layer and size
+(``flow/pins_release_1_4.txt``), so a top level routed to release 1.4 meets
+the new LEF's pins unchanged. The cells, the clock tree, the spare clusters
+and the obstructions are new, so the LEF's obstructions, the netlist, the
+parasitics and both timing models must be taken afresh. ``sed.sdc`` is
+written from the 1.0 GHz constraints, and a chip at 900 MHz sets its own
+clock period. The port budgets are absolute and equal in both grades.
+
 Release 1.4
 ~~~~~~~~~~~
 
@@ -112,8 +127,10 @@ Release 1.3
 ~~~~~~~~~~~
 
 Release 1.3 is a new layout of release 1.2's RTL in the same outline, with
-the same pins, pin order and ports, and 73 clusters of spare cells among the
-logic (plan, "Spare cells"). The spares' outputs are open and their inputs
+the same ports on the same sides and layers, and 73 clusters of spare cells
+among the logic. Its pin placer moved 199 of the 243 signal pins along their
+edges and changed their order there, so a top level routed to release 1.2
+had to route to release 1.3's LEF again (plan, "Spare cells"). The spares' outputs are open and their inputs
 tied, so the views' ports and timing arcs are those of the function alone;
 the netlist holds the spares, and the LEF's obstructions cover them. Its
 views were rebuilt by ``make signoff`` in a fresh clone of commit 41b1a3d

@@ -30,7 +30,7 @@ asynchronous inputs, synchronized inside.
      - 1
      -
      - north
-     - core clock, 900 MHz
+     - core clock, 1.0 GHz, or 900 MHz in the 900 MHz grade
    * - ``core_rst_n``
      - in
      - 1
@@ -295,12 +295,13 @@ All of them live in the core domain.
 Counters count up by one in each cycle or event. ``BLOCKS_IN``,
 ``BLOCKS_OUT`` and ``FRAME_ERRORS`` wrap from 0xFFFFFFFF to 0, since
 software takes differences between reads, and at the full rate
-``BLOCKS_IN`` wraps only after about 310 s. ``INPUT_STALLS`` and
+``BLOCKS_IN`` wraps only after about 280 s at 1.0 GHz (310 s at 900 MHz). ``INPUT_STALLS`` and
 ``OUTPUT_STALLS`` saturate at 0xFFFFFFFF and hold there until a clear. They
-count ``core_clk`` cycles and would wrap every 4.77 s at 900 MHz, so
+count ``core_clk`` cycles and would wrap every 4.29 s at 1.0 GHz (4.77 s
+at 900 MHz), so
 software that reads them less often would lose whole multiples of 2^32
 without any sign of it. Revision 1 (releases 1.0 to 1.3) wraps these two
-counters as well; revision 2 (release 1.4) saturates them. A clear and a
+counters as well; revision 2 (releases 1.4 and 1.5) saturates them. A clear and a
 count in the same cycle leave the counter at 0 in both revisions. A read returns
 the value at the core-side access, which lies between the start and the end
 of the APB transfer.
@@ -371,7 +372,7 @@ clock. Apart from the resets, the block decodes in test mode with
      - takes effect
      - what it does
    * - ``core_rst_n``
-     - 40 ns (36 ``core_clk`` and 8 ``apb_clk`` cycles)
+     - 40 ns (40 ``core_clk`` cycles at 1.0 GHz, 36 at 900 MHz, and 8 ``apb_clk`` cycles)
      - at the second ``core_clk`` edge after the pin falls, and at the second ``apb_clk`` edge in the bridge
      - drops every block held in the core domain, returns the registers and counters to their reset values, and holds ``llr_ready`` and ``ext_valid`` low
    * - ``apb_rst_n``
