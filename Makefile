@@ -289,16 +289,25 @@ FORMAL_ARGS ?=
 formal:
 	python3 tests/formal/hold.py $(CHECK_OUT)/formal $(FORMAL_ARGS)
 
-# POWER_SPAN=run takes the whole runs instead of the steady windows, and
-# POWER_DELAYS=1 adds a replay of each run with the routed delays at TT,
-# which counts glitches
+# The one layout serves two speed grades, named by their core clock in MHz.
+# Each grade's row gives the period in ns that the testbench runs at, then
+# the limits for two passes in mW, one pass in % of two passes, idle in mW
+# and idle in % of two passes. The report sets the specification's shares
+# beside them. POWER_SPAN=run takes the whole runs instead of the steady
+# windows, and POWER_DELAYS=1 adds a replay of each run with the routed
+# delays at TT, which counts glitches.
+POWER_GRADE ?= 1000
+POWER_GRADE_1000 = 1.0 29.8 57.1 2.87 15
+POWER_GRADE_900 = 1.111 26.8 57.1 2.585 15
+POWER_GRADES = $(patsubst POWER_GRADE_%,%,$(filter POWER_GRADE_%,$(.VARIABLES)))
 POWER_SPAN ?= window
 POWER_DELAYS ?= 0
-POWER_OUT = $(CHECK_OUT)/power$(if $(filter run,$(POWER_SPAN)),-run)
+POWER_OUT = $(CHECK_OUT)/power-$(POWER_GRADE)$(if $(filter run,$(POWER_SPAN)),-run)
 
 power: $(CHECK_OUT)/cells.v
+	@test -n "$(POWER_GRADE_$(POWER_GRADE))" || { echo "FAIL power: no speed grade '$(POWER_GRADE)', POWER_GRADE is one of: $(POWER_GRADES)"; exit 1; }
 	$(CHECK_RUN) LAYOUT_RUN='$(LAYOUT_RUN)' TIMED_SIM='$(TIMED_SIM)' scripts/power.sh $(CHECK_NETLIST) $(CHECK_DEF) '$(CHECK_SPEF)' $< \
-	  $(POWER_OUT) $(POWER_SPAN) $(POWER_DELAYS) $(CHECK_BENCH)
+	  $(POWER_OUT) $(POWER_SPAN) $(POWER_DELAYS) $(POWER_GRADE) '$(POWER_GRADE_$(POWER_GRADE))' $(CHECK_BENCH)
 
 # worst paths by class
 # Setup at SS and hold at FF on the routed design, its hold buffers by the
@@ -439,4 +448,5 @@ signoff: $(FLOW_OUT)/$(LAYOUT).gds $(VIEWS_OUT)/check.txt
 	set -o pipefail; nice signoff run signoff/sed.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 	$(MAKE) formal
 	$(MAKE) checks
-	$(MAKE) power
+	$(MAKE) power POWER_GRADE=1000
+	$(MAKE) power POWER_GRADE=900

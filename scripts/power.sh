@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: CHECK_SIM=... [LAYOUT_RUN=... TIMED_SIM=...] scripts/power.sh NETLIST DEF SPEF CELLS OUT SPAN DELAYS BENCH_FILE...
+# usage: CHECK_SIM=... [LAYOUT_RUN=... TIMED_SIM=...] scripts/power.sh NETLIST DEF SPEF CELLS OUT SPAN DELAYS GRADE LIMITS BENCH_FILE...
+# LIMITS: "PERIOD_NS TWO_PASS_MW ONE_PASS_PCT IDLE_MW IDLE_PCT"
 set -euo pipefail
 
 netlist=$1
@@ -9,7 +10,9 @@ cells=$4
 out=$5
 span=$6
 delays=$7
-shift 7
+grade=$8
+limits=$9
+shift 9
 bench=("$@")
 
 mkdir -p "$out"
@@ -44,6 +47,12 @@ case "$delays" in
     exit 1
     ;;
 esac
+number='[0-9]+(\.[0-9]+)?'
+if ! [[ $limits =~ ^$number( +$number){4}$ ]]; then
+  echo "FAIL power: grade '$grade' has '$limits', not a period in ns and four limits"
+  exit 1
+fi
+period_ns=${limits%% *}
 
 sources=("$cells" scripts/models/*.sv "$netlist" "${bench[@]}")
 
@@ -53,6 +62,18 @@ figure() {
 
 verdict_of() {
   grep -v -E '^(FIGURE |- |power window |\s*$)' "$1" | tail -n 1
+}
+
+# The testbench falls back to its own period when it does not take the
+# plusarg, so every run must show the grade's clock.
+core_clock=$(printf '%.3f' "$period_ns")
+check_clock() {
+  local seen
+  seen=$(sed -n 's/^test [a-z]*, seed [-0-9]*, core clock \([0-9.]*\) ns.*/\1/p' "$1" | head -n 1)
+  if [ "$seen" != "$core_clock" ]; then
+    echo "FAIL power: the run in $1 has a core clock of '$seen' ns, grade $grade needs $core_clock ns"
+    exit 1
+  fi
 }
 
 # In a window the bench prints its window at the end of a run, so each load
@@ -67,7 +88,7 @@ for load in workload onepass idle; do
   fi
   if [ "$span" = window ]; then
     code=0
-    timeout 900 $CHECK_SIM sed_tb "${sources[@]}" "+test=$load" > "$log" 2>&1 || code=$?
+    timeout 900 $CHECK_SIM sed_tb "${sources[@]}" "+test=$load" "+period_ns=$period_ns" > "$log" 2>&1 || code=$?
     last=$(verdict_of "$log")
     start=$(figure window_start_ns "$log")
     end=$(figure window_end_ns "$log")
@@ -75,19 +96,21 @@ for load in workload onepass idle; do
       echo "FAIL power: +test=$load on the netlist ended with code $code, last line '$last', window '$start' to '$end'; see $log"
       exit 1
     fi
+    check_clock "$log"
     window=("+window_start_ns=$start" "+window_end_ns=$end")
   else
     window=()
   fi
 
   code=0
-  timeout 900 $CHECK_SIM sed_tb,power_window "${sources[@]}" scripts/power_window.sv "+test=$load" \
+  timeout 900 $CHECK_SIM sed_tb,power_window "${sources[@]}" scripts/power_window.sv "+test=$load" "+period_ns=$period_ns" \
     "+power_vcd=$out/$load.vcd" "${window[@]}" "${stimulus[@]}" > "$out/$load.dump.log" 2>&1 || code=$?
   dumped=$(sed -n 's/^power window from \([0-9.]*\) ns to \([0-9.]*\) ns dumped$/\1 \2/p' "$out/$load.dump.log")
   if [ $code -ne 0 ] || [ -z "$dumped" ] || [ ! -s "$out/$load.vcd" ]; then
     echo "FAIL power: no activity dumped for +test=$load; see $out/$load.dump.log"
     exit 1
   fi
+  check_clock "$out/$load.dump.log"
   if [ "$span" = run ] && [ "$(verdict_of "$out/$load.dump.log")" != "BENCH PASS" ]; then
     echo "FAIL power: +test=$load on the netlist did not pass; see $out/$load.dump.log"
     exit 1
@@ -141,13 +164,18 @@ if [ "$delays" = 1 ]; then
       grep -m 3 -E '^(FAIL|power replay:)' "$log" || true
       exit 1
     fi
+    replayed=$(sed -n 's/^power replay: .*, core clock \([0-9.]*\) ns$/\1/p' "$log")
+    if [ "$replayed" != "$core_clock" ]; then
+      echo "FAIL power: the replay of +test=$load ran a core clock of '$replayed' ns, grade $grade needs $core_clock ns; see $log"
+      exit 1
+    fi
     echo "$load with delays: $(grep -m 1 '^power replay:' "$log" | sed 's/^power replay: //'), $(du -h "$out/${load}_delays.vcd" | cut -f 1) of activity"
   done
 fi
 
 code=0
 POWER_NETLIST=$netlist POWER_DEF=$def_file POWER_SPEF=$spef_file POWER_DIR=$out POWER_SPAN=$span POWER_SETS=$sets \
-  nice openroad -no_splash -no_init -threads "${THREADS:-4}" -exit scripts/power_report.tcl > "$out/power.log" 2>&1 || code=$?
+  POWER_GRADE=$grade POWER_LIMITS=$limits nice openroad -no_splash -no_init -threads "${THREADS:-4}" -exit scripts/power_report.tcl > "$out/power.log" 2>&1 || code=$?
 grep -E '^(workload|onepass|idle) ' "$out/power.log" || true
 verdict=$(grep -E '^(PASS|FAIL) power$' "$out/power.log" | tail -n 1 || true)
 if [ -z "$verdict" ]; then

@@ -87,6 +87,9 @@ module power_replay;
   longint compared;
   longint differing;
   bit     out_of_reset;
+  longint core_rises;
+  longint first_rise_ps;
+  longint last_rise_ps;
 
   // Only the bits that the recording knows are compared, and only while
   // both reset pins are high: in reset the two sets of cell models resolve
@@ -159,7 +162,15 @@ module power_replay;
       if (time_ps > $realtime * 1000.0 + 0.5)
         #(time_ps / 1000.0 - $realtime);
       case (kind)
-        "c": core_clk = value[0];
+        "c": begin
+          core_clk = value[0];
+          if (value[0] === 1'b1) begin
+            if (core_rises == 0)
+              first_rise_ps = time_ps;
+            last_rise_ps = time_ps;
+            core_rises++;
+          end
+        end
         "a": apb_clk = value[0];
         "i": begin
           out_of_reset = value[125:124] === 2'b11;
@@ -178,7 +189,9 @@ module power_replay;
       #(end_ns - $realtime);
     if (vcd != "")
       $dumpflush;
-    $display("power replay: %0d of %0d output samples compared, %0d differ, to %0.3f ns", compared, samples, differing, $realtime);
+    $display("power replay: %0d of %0d output samples compared, %0d differ, to %0.3f ns, core clock %0.3f ns",
+             compared, samples, differing, $realtime,
+             core_rises > 1 ? real'(last_rise_ps - first_rise_ps) / real'(core_rises - 1) / 1000.0 : 0.0);
     if (differing == 0 && compared > samples / 2)
       $display("PASS power replay");
     else

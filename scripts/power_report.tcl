@@ -2,8 +2,8 @@ source flow/settings.tcl
 source scripts/power_units.tcl
 
 # the specification's limits, as shares of the two-pass figure
-set idle_limit_pct 15.0
-set onepass_limit_pct 60.0
+set idle_specification_pct 15.0
+set onepass_specification_pct 60.0
 # sign-off asks the same share of pins to have recorded activity
 set annotated_min_pct 95.0
 # the instance report must add up to the design's total
@@ -17,6 +17,14 @@ set spef_file $::env(POWER_SPEF)
 set power_dir $::env(POWER_DIR)
 set span $::env(POWER_SPAN)
 set activity_sets $::env(POWER_SETS)
+
+# the speed grade's period and its own limits, from the Makefile
+set grade $::env(POWER_GRADE)
+set limits $::env(POWER_LIMITS)
+if {[llength $limits] != 5 || [lsearch -not -regexp $limits {^[0-9]+(\.[0-9]+)?$}] >= 0} {
+  error "grade $grade has limits '$limits', not a period in ns and four limits"
+}
+lassign $limits period_ns workload_limit_mw onepass_limit_pct idle_limit_mw idle_limit_pct
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -56,6 +64,14 @@ if {$spef_file ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from the placement in [file tail $def_file]"
 }
+
+# The analysis takes the activity of the pins that a clock reaches from the
+# clock's period, not from the recorded runs. The constraints carry the
+# fastest grade, so the core clock is defined again at the grade's period.
+set constraint_period [get_property [get_clocks core_clk] period]
+create_clock -name core_clk -period [expr {1000.0 * $period_ns}] [get_ports core_clk]
+puts [format "core clock %g ps in %s, %g ps for grade %s" $constraint_period [file tail $sdc_file] \
+  [get_property [get_clocks core_clk] period] $grade]
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -289,18 +305,35 @@ foreach activity $activity_sets {
   set idle [dict get $results $activity idle cells]
   set onepass_pct [expr {100.0 * $onepass / $reference}]
   set idle_pct [expr {100.0 * $idle / $reference}]
+  set over {}
+  foreach {name figure limit} [list \
+    "two passes" $reference $workload_limit_mw \
+    "one pass share" $onepass_pct $onepass_limit_pct \
+    "one pass share, specification" $onepass_pct $onepass_specification_pct \
+    idle $idle $idle_limit_mw \
+    "idle share" $idle_pct $idle_limit_pct \
+    "idle share, specification" $idle_pct $idle_specification_pct] {
+    if {$figure > $limit} {
+      lappend over $name
+    }
+  }
   if {$span eq "run"} {
     set result note
-  } elseif {$onepass_pct <= $onepass_limit_pct && $idle_pct <= $idle_limit_pct} {
+  } elseif {[llength $over] == 0} {
     set result PASS
   } else {
     set result FAIL
     set verdict FAIL
   }
   set label [expr {$activity eq "zero" ? "zero-delay activity" : "activity with delays"}]
-  puts [format "%s power: two passes %.3f mW, one pass %.3f mW (%.1f%%, limit %.0f%%), idle %.3f mW (%.1f%%, limit %.0f%%); %s of the %s, standard cells at TT, parasitics %s" \
-    $result $reference $onepass $onepass_pct $onepass_limit_pct $idle $idle_pct $idle_limit_pct \
-    $label [expr {$span eq "run" ? "whole runs" : "steady windows"}] $parasitics]
+  set line [format "%s power: two passes %.3f mW (limit %g mW), one pass %.3f mW or %.1f%% (limit %g%%, specification %g%%), idle %.3f mW (limit %g mW) or %.1f%% (limit %g%%, specification %g%%); grade %s at %.3f ns, %s of the %s, standard cells at TT, parasitics %s" \
+    $result $reference $workload_limit_mw $onepass $onepass_pct $onepass_limit_pct $onepass_specification_pct \
+    $idle $idle_limit_mw $idle_pct $idle_limit_pct $idle_specification_pct \
+    $grade $period_ns $label [expr {$span eq "run" ? "whole runs" : "steady windows"}] $parasitics]
+  if {[llength $over] > 0} {
+    append line "; over the limit: [join $over {, }]"
+  }
+  puts $line
 }
 puts "$verdict power"
 exit [expr {$verdict ne "PASS"}]
