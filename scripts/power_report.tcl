@@ -305,16 +305,21 @@ foreach activity $activity_sets {
   set idle [dict get $results $activity idle cells]
   set onepass_pct [expr {100.0 * $onepass / $reference}]
   set idle_pct [expr {100.0 * $idle / $reference}]
+  # The grade's limits in mW are set on zero-delay activity. The replay with
+  # delays adds glitches on top, so it is held to the shares alone.
+  set limits [list \
+    "one pass" $onepass_pct $onepass_limit_pct % \
+    "one pass" $onepass_pct $onepass_specification_pct % \
+    idle $idle_pct $idle_limit_pct % \
+    idle $idle_pct $idle_specification_pct %]
+  if {$activity eq "zero"} {
+    lappend limits "two passes" $reference $workload_limit_mw " mW" idle $idle $idle_limit_mw " mW"
+  }
   set over {}
-  foreach {name figure limit} [list \
-    "two passes" $reference $workload_limit_mw \
-    "one pass share" $onepass_pct $onepass_limit_pct \
-    "one pass share, specification" $onepass_pct $onepass_specification_pct \
-    idle $idle $idle_limit_mw \
-    "idle share" $idle_pct $idle_limit_pct \
-    "idle share, specification" $idle_pct $idle_specification_pct] {
-    if {$figure > $limit} {
-      lappend over $name
+  foreach {name figure limit unit} $limits {
+    set excess [format "%s above %g%s" $name $limit $unit]
+    if {$figure > $limit && $excess ni $over} {
+      lappend over $excess
     }
   }
   if {$span eq "run"} {
@@ -326,12 +331,13 @@ foreach activity $activity_sets {
     set verdict FAIL
   }
   set label [expr {$activity eq "zero" ? "zero-delay activity" : "activity with delays"}]
-  set line [format "%s power: two passes %.3f mW (limit %g mW), one pass %.3f mW or %.1f%% (limit %g%%, specification %g%%), idle %.3f mW (limit %g mW) or %.1f%% (limit %g%%, specification %g%%); grade %s at %.3f ns, %s of the %s, standard cells at TT, parasitics %s" \
-    $result $reference $workload_limit_mw $onepass $onepass_pct $onepass_limit_pct $onepass_specification_pct \
-    $idle $idle_limit_mw $idle_pct $idle_limit_pct $idle_specification_pct \
+  set mw_limits [expr {$activity eq "zero" ? "limit" : "zero-delay limit, not judged here,"}]
+  set line [format "%s power: two passes %.3f mW (%s %g mW), one pass %.3f mW or %.1f%% (limit %g%%, specification %g%%), idle %.3f mW (%s %g mW) or %.1f%% (limit %g%%, specification %g%%); grade %s at %.3f ns, %s of the %s, standard cells at TT, parasitics %s" \
+    $result $reference $mw_limits $workload_limit_mw $onepass $onepass_pct $onepass_limit_pct $onepass_specification_pct \
+    $idle $mw_limits $idle_limit_mw $idle_pct $idle_limit_pct $idle_specification_pct \
     $grade $period_ns $label [expr {$span eq "run" ? "whole runs" : "steady windows"}] $parasitics]
   if {[llength $over] > 0} {
-    append line "; over the limit: [join $over {, }]"
+    append line "; [join $over {, }]"
   }
   puts $line
 }
