@@ -1,23 +1,23 @@
 name,figure,value
-sed,bench_cycles,5642
-sed,bench_idle_end_ns,6636.56
-sed,bench_idle_start_ns,2192.56
+sed,bench_cycles,5648
+sed,bench_idle_end_ns,5982.5
+sed,bench_idle_start_ns,1982.5
 sed,bench_positions_per_cycle,7.838
-sed,bench_window_end_ns,4546.77
-sed,bench_window_start_ns,1320.42
-sed,cell_area_um2,10986.6
+sed,bench_window_end_ns,4098.5
+sed,bench_window_start_ns,1194.5
+sed,cell_area_um2,11044.7
 sed,core_area_um2,37538.6
 sed,die_area_um2,70085.6
 sed,excepted_endpoints,3714
 sed,exceptions,17
-sed,hold_slack_ns,0.006395
-sed,max_delays_ns,11.111
-sed,period_ns,1.111
-sed,power_mw,94.896
-sed,setup_slack_ns,0.120073
-sed,synth_cells,53179
+sed,hold_slack_ns,0.006194
+sed,max_delays_ns,11
+sed,period_ns,1
+sed,power_mw,99.4157
+sed,setup_slack_ns,0.074265
+sed,synth_cells,53400
 sed,timed_endpoints,75041
-sed,wire_length_um,628838
+sed,wire_length_um,636829
 sed-stall_saturate,bench_cycles,5642
 sed-stall_saturate,bench_idle_end_ns,6636.56
 sed-stall_saturate,bench_idle_start_ns,2192.56
