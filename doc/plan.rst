@@ -1179,8 +1179,8 @@ stager's ``ready``, 12.6 ps less than the path report gives for the data
 ports, a difference that has not been traced. Sign-off gives +72.1 ps on the
 same path. Both timers are judged. Sign-off's setup and hold and the flow's final report
 must each be at least 0, and the plan holds both to its own margin of 5% of
-the period at SS. The 900 MHz grade, timed by sign-off on run r24c's layout,
-keeps +189.4 ps of setup and +6.2 ps of hold.
+the period at SS. The 900 MHz grade, timed by sign-off on the release layout
+(run r25), keeps +185.3 ps of setup and +6.2 ps of hold.
 
 Hold and mode ``shift`` do not depend on the core period, but the cells
 that the setup repair swaps or upsizes at 1,000 ps shorten hold paths, so
