@@ -92,6 +92,32 @@ parasitics and both timing models must be taken afresh. ``sed.sdc`` is
 written from the 1.0 GHz constraints, and a chip at 900 MHz sets its own
 clock period. The port budgets are absolute and equal in both grades.
 
+Release 1.5 is commit 3e5ebbb. Its views were rebuilt by ``make signoff`` in
+a fresh clone of that commit (run ``r26_release``), and their SHA-256 sums
+are these. The routed DEF equals that of run r25, and the committed files in
+``views/`` equal the rebuilt ones. The models compared with the block were
+at most 0.00 ps more optimistic at 816 port checks of each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``sed.lef``
+     - 2fbe3ca0e46abd099f1d27a183ca395b8655f0fcd671de70cb4e205f483ce957
+   * - ``sed_ss.lib``
+     - 11d44ca5ec6bc30a09f5e673074f024be63a8f4d6071f6c4523691572bef4267
+   * - ``sed_ff.lib``
+     - 339ff5471bf8d8ee8dad95a59b18000ce765514093fc9dbf293229c27b8b701e
+   * - ``sed.v``
+     - 1a4f2996032be65f8c3cbbc0473597f7305202b2cdaa2d2a0dee36a9011484d6
+   * - ``sed.spef``
+     - 9d467bfc24ab8a1c477e1d17a7d1c354377ee17ccf26b25648befffb22a6cc42
+   * - ``sed.sdc``
+     - 111c159225718909b4071ff18c9c40415da19ec492fc0f118c25c9518484dc53
+   * - routed DEF (not a view), ``final.def``
+     - eae04e764894f0e680969c12aae1519b62a065f58fefebff16d6443e1386d7e3
+
 Release 1.4
 ~~~~~~~~~~~
 

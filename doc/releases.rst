@@ -15,6 +15,10 @@ grade on a new layout, is described in the README.
      - commit
      - what it is
      - runs
+   * - 1.5
+     - 3e5ebbb
+     - the 1.0 GHz grade: a new layout of release 1.4's function, which also serves 900 MHz; its figures are in the README
+     - ``r24_closure``, ``r25_signoff``, ``r26_release``
    * - 1.4
      - 653c109
      - the metal-only ECO ``eco/stall_saturate`` on release 1.3's layout
