@@ -410,7 +410,7 @@ Clocks and port budgets
      - period in ``shift``
    * - ``core_clk``
      - ``core_clk``, north
-     - 1.111 ns (900 MHz)
+     - 1.000 ns (1.0 GHz), or 1.111 ns (900 MHz) in the 900 MHz grade
      - 10 ns
    * - ``apb_clk``
      - ``apb_clk``, north
@@ -817,7 +817,8 @@ What integration provides
    * - item
      - requirement
    * - ``core_clk``
-     - 900 MHz, balanced against the block's insertion delay at the registers
+     - 1.000 ns (1.0 GHz), or 1.111 ns (900 MHz) in the 900 MHz grade,
+       balanced against the block's insertion delay at the registers
        that face the LLR and extrinsic ports
    * - ``apb_clk``
      - 200 MHz, asynchronous to ``core_clk`` and balanced against the block's

@@ -206,15 +206,16 @@ Framing is checked on ``llr_last`` alone:
    * - ``llr_last`` on beat j, j below 63
      - the j+1 beats are discarded and count once in ``FRAME_ERRORS``; the next beat starts a block
    * - beat 63 without ``llr_last``
-     - the block is discarded, and every later beat up to and including the next one with ``llr_last`` is discarded too; this counts once in ``FRAME_ERRORS``, and the beat after that starts a block
+     - the block is discarded, and every later beat up to and including the next one with ``llr_last`` is discarded too; this counts once in ``FRAME_ERRORS``, as beat 63 is taken, and the beat after that starts a block
 
 After a core reset the first beat taken starts a block. A detector that keeps
-running through a core reset of the decoder therefore loses only the block it
-was in: the remainder of that block ends early with its ``llr_last`` and is
-discarded, and the next block is decoded.
+running through a core reset of the decoder therefore loses the blocks held
+and the block that it is in when the reset takes effect: the remainder of
+that block ends early with its ``llr_last`` and is discarded, and the next
+block is decoded.
 
-``llr_ready`` is low while the core domain is in reset, and at a block
-boundary while the control register's ``ENABLE`` is 0 or no block store is
+``llr_ready`` is low while the core domain is in reset and in the cycle
+after it, and at a block boundary while the control register's ``ENABLE`` is 0 or no block store is
 free in the input stager. Within a block it stays high outside reset. A valid
 block is decoded once all of its beats are in. Each block goes to the
 lowest-numbered lane that can start it at its next period boundary (the plan,
@@ -228,11 +229,14 @@ beats come in the order ``ext_index`` 63, 62, ... 0, and ``ext_last`` is high
 on index 0 only. Element e of the beat with index i is the extrinsic value of
 position 8i+e. Beats of different blocks can interleave, and the order in
 which blocks start and end at the output is free: the tag tells them apart.
+A block is held from its first input beat until its last output beat moves,
+and at most 32 blocks (four a lane) are held at once.
 The block holds a beat while ``ext_ready`` is low, and keeps decoding until
 its output stores are full.
 
 When ``ext_ready`` is held high and no lane is busy, the last beat of a block
-leaves at most 1,200 cycles after its first input beat was taken. With the
+leaves at most 1,200 cycles after its first input beat was taken, if its 64
+beats are taken in consecutive cycles. With the
 input offered at every cycle and ``ext_ready`` held high, the block sustains
 at least 7.8 positions per cycle (eight lanes of 512 positions in 520
 cycles give 7.88).
@@ -265,7 +269,7 @@ All of them live in the core domain.
      - ``STATUS``
      - RO
      - 0x00000000
-     - bit 0 ``ENABLED``, the enable in force; bit 1 ``BUSY``, a block is held anywhere in the block; bits 16+n ``LANE_BUSY`` of lane n
+     - bit 0 ``ENABLED``, the enable in force; bit 1 ``BUSY``, a block, whole or in part, or an input beat is held anywhere in the block; bits 16+n ``LANE_BUSY`` of lane n
    * - 0x010
      - ``BLOCKS_IN``
      - RO
@@ -356,7 +360,8 @@ Resets
 
 Each reset pin is synchronized by two flip-flops of its own domain, for both
 assertion and release, so the reset acts at clock edges only. The clocks must
-run while a reset is asserted. In test mode (``test_mode`` high) the pins
+run while a reset is asserted; ``apb_clk`` may stop between transfers while
+both reset pins are high. In test mode (``test_mode`` high) the pins
 drive the resets directly: a reset takes effect as its pin falls and ends as
 it rises, and the ports that a reset holds low (``llr_ready``, ``ext_valid``,
 ``apb_ready``) follow the pin without a clock edge. ``test_mode`` may change
@@ -382,8 +387,8 @@ clock. Apart from the resets, the block decodes in test mode with
 
 Beats taken in the two cycles between the fall of ``core_rst_n`` and the reset
 taking effect belong to the block that is dropped. Each reset ends at the
-second edge of its clock after its pin rises. ``llr_ready`` and ``ext_valid``
-can rise from the next cycle on, and an APB transfer that started during the
+second edge of its clock after its pin rises. ``ext_valid`` can rise from
+the next cycle on, and ``llr_ready`` from the one after, and an APB transfer that started during the
 reset goes ahead once ``apb_ready`` may rise.
 
 A core reset alone, as seen over APB:
@@ -399,7 +404,8 @@ A core reset alone, as seen over APB:
 An APB reset alone: a write in flight when the reset takes effect may or may
 not reach its register, and the response is lost. The core domain goes on
 decoding. After the reset the bridge starts a new transfer only once the core
-side has finished the old one.
+side has finished the old one. A transfer that the master still holds when
+the reset ends is then served as a new one.
 
 Test mode
 ---------
