@@ -37,7 +37,7 @@ $(eval $(call stage,3_pins,pins,$(FLOW_OUT)/2_grid.odb))
 $(eval $(call stage,4_place,place,$(FLOW_OUT)/3_pins.odb flow/scan_stitch.tcl flow/spares.tcl scripts/spare_plan.py flow/report_placed.tcl))
 $(eval $(call stage,5_groute,groute,$(FLOW_OUT)/4_place.odb))
 
-.PHONY: floorplan place groute picture ir check-floorplan early ci model ci-signoff ci-equivalence
+.PHONY: floorplan place groute picture ir check-floorplan constraints-fault early ci model ci-signoff ci-equivalence
 
 floorplan: $(FLOW_OUT)/3_pins.odb
 
@@ -57,11 +57,28 @@ check-floorplan: $(FLOW_OUT)/4_place.odb
 	CHECK_STAGE=floorplan $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)|passed,'; test $${PIPESTATUS[0]} -eq 0
 	$(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)|passed,'; test $${PIPESTATUS[0]} -eq 0
 
+# The floorplan stage's constraint check on a bad input: the flow's
+# constraints without the output delays of llr_ready must stop the stage with
+# a finding that names the port.
+CONSTRAINTS_FAULT_OUT = build/constraints-fault
+constraints-fault: $(FLOW_NETLIST)
+	rm -rf $(CONSTRAINTS_FAULT_OUT)
+	mkdir -p $(CONSTRAINTS_FAULT_OUT)/constraints $(CONSTRAINTS_FAULT_OUT)/flow
+	cp constraints/sed_flow.sdc $(CONSTRAINTS_FAULT_OUT)/constraints/
+	grep -v '^set_output_delay .* \[get_ports llr_ready\]$$' constraints/sed.sdc > $(CONSTRAINTS_FAULT_OUT)/constraints/sed.sdc || true
+	test $$(diff constraints/sed.sdc $(CONSTRAINTS_FAULT_OUT)/constraints/sed.sdc | grep -c '^<') -eq 2
+	if FLOW_OUT=$(CONSTRAINTS_FAULT_OUT)/flow FLOW_SDC=$(CONSTRAINTS_FAULT_OUT)/constraints/sed_flow.sdc \
+	    $(LAYOUT_RUN) flow/floorplan.tcl > $(CONSTRAINTS_FAULT_OUT)/floorplan.log 2>&1; then \
+	  echo "FAIL constraints-fault: the floorplan stage passed without the output delays of llr_ready"; exit 1; fi
+	grep -m1 'check_setup: .*llr_ready' $(CONSTRAINTS_FAULT_OUT)/floorplan.log || \
+	  { echo "FAIL constraints-fault: the floorplan stage stopped, but not on llr_ready:"; tail -5 $(CONSTRAINTS_FAULT_OUT)/floorplan.log; exit 1; }
+	@echo "PASS constraints-fault: the floorplan stage stopped on the missing output delay of llr_ready"
+
 early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/sed.toml --early $(FLOW_OUT)/4_place.def --out build/signoff-early
 
 # what CI runs on every landing
-ci: model ci-signoff formal port-rules port-rules-mutants crossing-hold place check-floorplan ci-equivalence early
+ci: model ci-signoff formal port-rules port-rules-mutants crossing-hold place check-floorplan constraints-fault ci-equivalence early
 
 model:
 	cd model && python3 check_model.py 120

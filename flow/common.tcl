@@ -144,31 +144,33 @@ proc check_supplies {} {
   }
 }
 
-# The reset pins are asynchronous and bounded by set_max_delay alone, which
-# the timer does not count as a delay on the port, so they and the
-# endpoints that only they reach are left out of the check.
+# Every finding of check_setup stops the flow; none is excused. Under the
+# flow's constraints each reset pin carries input delays on the clocks that it
+# reaches, so the timer judges its paths like any other input's. A warning
+# counts even without items. The timer's own warnings and notes, such as
+# constraints dropped with the cells that the scan swap replaces, go to the
+# log; any other line stops the flow as unparsed.
 proc check_constraints {report args} {
   check_setup -verbose {*}$args > $report
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
-  set excused $::asynchronous_ports
-  foreach pin [get_fanout -from [get_ports $::asynchronous_ports] -endpoints_only] {
-    lappend excused [get_full_name $pin]
-  }
   set faults {}
-  set warning ""
   foreach line $lines {
-    if {[regexp {^Warning: (.*)$} $line -> warning]} {
+    if {[string trim $line] eq ""} {
       continue
-    }
-    set item [string trim $line]
-    if {$item ne "" && $warning ne "" && $item ni $excused} {
-      lappend faults "$warning $item"
+    } elseif {[regexp {^Warning: (.*)$} $line -> warning]} {
+      lappend faults $warning
+    } elseif {[regexp {^\s+(\S.*)$} $line -> item] && [llength $faults] > 0} {
+      lset faults end "[lindex $faults end] $item"
+    } elseif {[regexp {^\[(WARNING|INFO) STA-[0-9]+\] } $line]} {
+      puts $line
+    } else {
+      error "check_setup: unparsed line in $report: $line"
     }
   }
   if {[llength $faults] > 0} {
-    error "check_setup: [llength $faults] faults, first: [lindex $faults 0] (see $report)"
+    error "check_setup: [llength $faults] faults, first: [string range [lindex $faults 0] 0 300] (see $report)"
   }
 }
 
