@@ -24,3 +24,4 @@ r23_release,2026-12-24,653c109,release,+120.1,0,+6.4 (FF),0,0,61965,10987,"relea
 r24_closure,2026-12-24,08cc235,placement to route at 1.0 GHz,+74.3,0,+6.2 (FF),0,0,62574,11045,"five layouts at 1,000 ps (r24a to r24e): synthesis at the new period, setup repair to 50 ps, the stager's ready path shortened, spares after the improved placement, release 1.4's pins; sign-off timing +33.1, +41.3, +78.4, +72.1 and +74.3 ps; flow's final report +61.8 ps on r24e"
 r25_signoff,2026-12-25,4ab767f,sign-off,+74.3,0,+6.2 (FF),0,0,62574,11045,"make signoff SIGNOFF_ARGS=--record on r24e: SIGNOFF PASS (30 checks, faults 16/16), formal and own checks passed, make power stopped on a power report being edited; power on r24e 28.800 / 15.974 / 1.743 mW at 1.0 GHz and 25.935 / 14.390 / 1.583 mW at 900 MHz, with delays 33.733 / 18.691 / 1.743 mW"
 r26_release,2026-12-25,3e5ebbb,release,+74.3,0,+6.2 (FF),0,0,62574,11045,"release 1.5: make signoff from a fresh clone of 3e5ebbb (55 min; DEF equal to r25, views equal to the committed copies; formal, own checks and power at both grades passed) and signoff run signoff/sed.toml --release (31 checks, faults 17/17) passed; a first try's verdict was lost when its machine was shut down; DRC seeds 3 5 9 12 clean, 294 of 720 windows with the default draw"
+r27_constraint_check,2026-12-25,a0aebc0,placement,,,,,,,,"flow constraint check without exemptions: raw check_setup has no finding at floorplan or placement; floorplan, grid, pins and placement DEFs equal to those of the old scripts, routed DEF equal to release 1.5 (eae04e76...); make constraints-fault: the floorplan stage stops on constraints without the output delays of llr_ready, which the old check let pass; CI passed"
