@@ -1574,6 +1574,10 @@ gather's busy flag stuck low, and requires it to fail on each.
    * - stager port order and wait, macros in a core reset, decoding
        through an APB reset, five seeds, RTL only
      - ``make port-rules``, and ``make port-rules-mutants`` on faulty copies
+   * - the flow's constraint check, which stops the floorplan and placement
+       stages on any finding of ``check_setup``, on constraints without the
+       output delays of ``llr_ready``
+     - ``make constraints-fault``
    * - hand-off timing models against the block's own timing
      - ``make views``
    * - standard-cell power of the three loads and their ratios
