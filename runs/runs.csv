@@ -25,3 +25,4 @@ r24_closure,2026-12-24,08cc235,placement to route at 1.0 GHz,+74.3,0,+6.2 (FF),0
 r25_signoff,2026-12-25,4ab767f,sign-off,+74.3,0,+6.2 (FF),0,0,62574,11045,"make signoff SIGNOFF_ARGS=--record on r24e: SIGNOFF PASS (30 checks, faults 16/16), formal and own checks passed, make power stopped on a power report being edited; power on r24e 28.800 / 15.974 / 1.743 mW at 1.0 GHz and 25.935 / 14.390 / 1.583 mW at 900 MHz, with delays 33.733 / 18.691 / 1.743 mW"
 r26_release,2026-12-25,3e5ebbb,release,+74.3,0,+6.2 (FF),0,0,62574,11045,"release 1.5: make signoff from a fresh clone of 3e5ebbb (55 min; DEF equal to r25, views equal to the committed copies; formal, own checks and power at both grades passed) and signoff run signoff/sed.toml --release (31 checks, faults 17/17) passed; a first try's verdict was lost when its machine was shut down; DRC seeds 3 5 9 12 clean, 294 of 720 windows with the default draw"
 r27_constraint_check,2026-12-25,a0aebc0,placement,,,,,,,,"flow constraint check without exemptions: raw check_setup has no finding at floorplan or placement; floorplan, grid, pins and placement DEFs equal to those of the old scripts, routed DEF equal to release 1.5 (eae04e76...); make constraints-fault: the floorplan stage stops on constraints without the output delays of llr_ready, which the old check let pass; CI passed"
+r28_drc_draws,2026-12-25,a0aebc0,drc,,,,,0,,,"tool: row sed:drc:windows tried again under signoff 1.6d on release 1.5's layout: default draw and seeds 1 to 6, 9 and 12 clean, 333 of 720 windows covered (the r26 five again give 294)"
